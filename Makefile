@@ -72,7 +72,8 @@ place: place-global
 
 # Later stages: each reads the stage before it.
 cts: place
-	$(call stage,5_1_cts,$(BUILD)/5_1_cts.odb,$(BUILD)/4_place.odb flow/cts.tcl flow/prs/clocks.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/cts.tcl)
+	$(call stage,5_0_tree,$(BUILD)/5_0_tree.odb,$(BUILD)/4_place.odb flow/cts_tree.tcl flow/prs/clocks.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/cts_tree.tcl)
+	$(call stage,5_1_cts,$(BUILD)/5_1_cts.odb,$(BUILD)/5_0_tree.odb flow/cts.tcl flow/prs/clocks.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/cts.tcl)
 
 route: cts
 	$(call stage,5_2_route,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def,$(BUILD)/5_1_cts.odb flow/route.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/route.tcl)

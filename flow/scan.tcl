@@ -126,6 +126,65 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# The clock gate whose output clocks a flop, or "" for the ungated tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Flops of one clock in chain order. The tree builder balances each clock
+# gate's subtree on its own and the subtrees against each other only
+# coarsely, so a shift step between two subtrees sees their skew as a hold
+# miss. The flops of each gate are kept together, each group in serpentine
+# order, and the groups follow each other in the serpentine order of their
+# centres. A chain then crosses between subtrees about once a group.
+proc chain_order {insts} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  set band 5400
+  set keyed {}
+  dict for {gate members} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach inst $members {
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {round($sx / [llength $members])}]
+    set row [expr {round($sy / [llength $members]) / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $gate]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $item 2]]]
+  }
+  puts "scan: [llength $insts] flops in [dict size $groups] clock-gate groups"
+  return $ordered
+}
+
 proc distance {inst bterm} {
   set a [$inst getBBox]
   set b [$bterm getBBox]
@@ -185,7 +244,7 @@ proc stitch_scan_chains {json_file} {
   set chain 0
   set records {}
   dict for {clock count} $scan_chains_by_clock {
-    set flops [serpentine [dict get $domains $clock]]
+    set flops [chain_order [dict get $domains $clock]]
     set total [llength $flops]
     # Too many flops still get stitched, so that placement goes on, but the
     # floorplan check fails on every chain over the limit.

@@ -67,3 +67,13 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 6,470 after the second iteration
      - 20,387
      - clock tree and routing, first pass
+   * - clock tree with chains by clock gate
+     - 9ba89e8 and this commit's scan order
+     - clock-tree stage; routing still running at the record
+     - +6.13 at the clock-tree stage
+     - 0
+     - +7.01
+     - not reached
+     - not reached
+     - 4,371 hold buffers
+     - clock tree hold: scan chains by clock gate
