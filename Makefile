@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth core-size floorplan pdn place-global place cts route finish eco signoff views \
+.PHONY: all synth core-size floorplan pdn place-global place cts route finish extract eco signoff views \
         early-ir ci-flow ci-checks check-floorplan check-floorplan-bad clean-stamps
 
 all: place
@@ -83,8 +83,10 @@ finish: route
 	$(call stage,6_gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/6_final.def,$(BUILD)/6_final.gds))
 	$(call stage,6_image,$(BUILD)/final.png,$(BUILD)/6_final.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/6_final.def $(BUILD)/final.png $(IMAGE_LEFS))
 
-eco: finish
+extract: finish
 	$(call stage,6_spef,$(BUILD)/6_final.spef,$(BUILD)/6_final.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=6_final $(RUN_TCL) flow/extract.tcl)
+
+eco: extract
 	$(call stage,7_eco,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/eco.tcl)
 	$(call stage,7_gds,$(BUILD)/7_eco.gds,$(BUILD)/7_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/7_eco.def,$(BUILD)/7_eco.gds))
 
@@ -122,7 +124,7 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_L
 # own checks. Both run to the end, and the target fails if either failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-signoff: finish
+signoff: extract
 	@status=0; \
 	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks SCAN_STAGE=final || status=1; \

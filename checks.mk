@@ -74,11 +74,13 @@ check-size-bad:
 	$(call reject,check-size,$(wildcard tests/cases/size_bad_*.json),\
 	  $(PYTHON) scripts/check_size.py --case $$case)
 
-# Hold at the macro inputs at FF once the clock tree is built
-HOLD_DB ?= $(BUILD)/5_1_cts.odb
+# Hold at the macro inputs at FF once the clock tree is built, or with
+# SCAN_STAGE=final on the final database and its extracted parasitics
+HOLD_DB   ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/6_final.odb,$(BUILD)/5_1_cts.odb)
+HOLD_SPEF ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/6_final.spef)
 
 check-macro-hold:
-	$(PYTHON) scripts/check_macro_hold.py --db $(HOLD_DB) --work $(CHECKS)
+	$(PYTHON) scripts/check_macro_hold.py --db $(HOLD_DB) $(if $(HOLD_SPEF),--spef $(HOLD_SPEF)) --work $(CHECKS)
 
 check-macro-hold-bad:
 	$(call reject,check-macro-hold,$(wildcard tests/cases/macro_hold_bad_*.json),\

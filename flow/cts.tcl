@@ -6,6 +6,7 @@ read_design $build/5_0_tree.odb
 dont_use_cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+budgets_follow_tree
 set block [ord::get_db_block]
 
 proc mean_arrival {clock property} {

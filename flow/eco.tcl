@@ -14,6 +14,7 @@ foreach cell $hold_buffers {
 foreach corner {ss ff} {
   read_spef -corner $corner $build/6_final.spef
 }
+budgets_follow_tree
 report_tns
 report_wns
 report_worst_slack -max
@@ -83,12 +84,9 @@ detailed_route -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
-# Fill again
+# Fill again, plain fill only as in the finishing stage
 set fill_masters {}
 foreach flavour $vt_flavours {
-  foreach size {10 6 4 2 1} {
-    lappend fill_masters DECAPx${size}_ASAP7_75t_$flavour
-  }
   lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fill_masters

@@ -4,15 +4,13 @@ set ::clock_tree_built 1
 read_design $build/5_2_route.odb
 
 # Fill
-# Decap first, then plain fill for the gaps that no decap fits. The placer
+# Plain fill only. The kit's decap cells carry Metal1 shapes beyond their
+# rails, which can break spacing to the routed wires once the routing is
+# done, while its fill cells have no metal beyond the rails. The placer
 # fills each gap with the flavour of its neighbours, so every flavour is
-# offered. The kit's fill has no metal beyond the rails, so it goes in after
-# routing.
+# offered.
 set fill_masters {}
 foreach flavour $vt_flavours {
-  foreach size {10 6 4 2 1} {
-    lappend fill_masters DECAPx${size}_ASAP7_75t_$flavour
-  }
   lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fill_masters

@@ -2,7 +2,15 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_design $::env(HOLD_DB)
-estimate_parasitics -placement
+# A routed database is read with its extracted parasitics; before routing
+# they are estimated from placement.
+if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+  foreach corner $corners {
+    read_spef -corner [lindex $corner 0] $::env(HOLD_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -22,6 +22,7 @@ pin_access
 global_route -congestion_report_file $build/reports/route_congestion.rpt \
   -congestion_iterations 100
 estimate_parasitics -global_routing
+budgets_follow_tree
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
@@ -73,6 +74,7 @@ write_spef $build/5_2_route.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build/5_2_route.spef
 }
+budgets_follow_tree
 report_tns
 report_wns
 report_worst_slack -max

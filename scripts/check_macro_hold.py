@@ -17,7 +17,9 @@ class Failure(Exception):
     pass
 
 
-def measure(database, work, timeout):
+def measure(database, spef, work, timeout):
+    if spef and not os.path.exists(spef):
+        raise Failure(f"no parasitics {spef}: the routed database has not been extracted")
     if not os.path.exists(database):
         raise Failure(f"no database {database}: the clock tree stage has not run, so macro hold cannot be measured")
     pins_file = os.path.join(work, "macro_hold_pins.txt")
@@ -25,7 +27,7 @@ def measure(database, work, timeout):
     for path in (pins_file, report_file):
         if os.path.exists(path):
             os.remove(path)
-    environment = dict(os.environ, HOLD_DB=database, HOLD_PINS=pins_file, HOLD_REPORT=report_file,
+    environment = dict(os.environ, HOLD_DB=database, HOLD_PINS=pins_file, HOLD_REPORT=report_file, HOLD_SPEF=spef or "",
                        BUILD_DIR=os.path.dirname(database))
     log = os.path.join(work, "macro_hold.log")
     try:
@@ -55,7 +57,7 @@ def measure(database, work, timeout):
         if check.get("path_type") != "min" or "endpoint" not in check or "slack" not in check:
             raise Failure(f"unexpected entry in {report_file}: {str(check)[:80]}")
         slacks[check["endpoint"]] = round(check["slack"] * 1e12, 2)
-    return {"database": database, "corner": "ff", "pins": pins, "slacks_ps": slacks}
+    return {"database": database, "parasitics": spef or "placement estimate", "corner": "ff", "pins": pins, "slacks_ps": slacks}
 
 
 def judge(measured):
@@ -95,6 +97,7 @@ def judge(measured):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--db", default="build/prs/5_1_cts.odb")
+    parser.add_argument("--spef", help="extracted parasitics of a routed database")
     parser.add_argument("--work", default="build/checks")
     parser.add_argument("--case", help="a hand-made slack table from tests/cases")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -105,7 +108,7 @@ def main():
         if args.case:
             measured = json.load(open(args.case))
         else:
-            measured = measure(args.db, args.work, args.timeout)
+            measured = measure(args.db, args.spef, args.work, args.timeout)
             with open(os.path.join(args.work, "macro_hold.json"), "w") as stream:
                 json.dump(measured, stream, indent=1)
         faults, worst_by_group = judge(measured)
@@ -114,7 +117,8 @@ def main():
         return 1
 
     slacks = measured["slacks_ps"]
-    print(f"Worst {WORST} macro input pins at FF ({measured['database']}), hold slack in ps:")
+    print(f"Worst {WORST} macro input pins at FF ({measured['database']}, "
+          f"{measured.get('parasitics', 'parasitics not stated')}), hold slack in ps:")
     for pin in sorted(slacks, key=slacks.get)[:WORST]:
         print(f"  {slacks[pin]:8.1f}  {pin}")
     if faults:

@@ -30,3 +30,11 @@ set setup_margin_ps 0
 # The kit's hold buffers are barred with the other *xp* cells. Hold repair
 # after the tree may use them.
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures when it is read. read_design reads it before any parasitics
+# exist, so each stage after the tree reads it again once its parasitics are
+# estimated or extracted, and the budgets follow the tree as it is timed there.
+proc budgets_follow_tree {} {
+  read_sdc constraints/prs.sdc
+}
