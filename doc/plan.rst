@@ -323,7 +323,7 @@ The core is sized from the first synthesis at 53% utilization of standard
 cells and macros, 1.6:1 with the long side east-west. The standard cells take
 7,912 um2 and the macros 8,906 um2, so the core needs 31,730 um2, which on the
 placement grid gives 224.91 x 140.67 um. The die adds 2.16 um on each side.
-This outline is fixed at RTL freeze.
+This outline is fixed at RTL freeze (below).
 
 The engines are mirror images, engine 0 in the south half and engine 1 in the
 north half, so that both run west to east like the data.
@@ -345,6 +345,33 @@ north half, so that both run west to east like the data.
 * The AHB-Lite slave and the test ports use the north edge.
 
 Signals route on M1 to M7, and M8 and M9 carry only power.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e83b62c, the RTL that the first whole pass of
+the flow took through routing, with this outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 229.23
+     - 144.99
+     - 33,236.1
+   * - core
+     - 224.91
+     - 140.67
+     - 31,638.1
+
+The die's height is 144.99 um because the core's height is a whole number
+of 0.27 um rows (521) and the die adds 2.16 um on each side. From the
+freeze on, an RTL change needs a reason from a report, a review finding or
+a failing test, and the commit that makes it names that reason.
 
 Power grid
 ----------

@@ -31,13 +31,13 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
   > $build/reports/route_global_hold.rpt
 
 # Repair on global route parasitics
-repair_design
+repair_design -slew_margin $route_slew_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $route_setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement

@@ -5,3 +5,9 @@
 # 7%. The low layers keep their margin for pin access, and the upper ones
 # give some of theirs back to the long nets.
 set route_layer_adjustments {M2 0.3 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.1}
+
+# Repair at global route aims past zero: on extracted parasitics the first
+# routed database read 30 ps worse in setup than at global route, and up to
+# 69 ps over the 320 ps slew limit on nets that global route had passed.
+set route_setup_margin_ps 20
+set route_slew_margin_pct 25
