@@ -77,3 +77,13 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - not reached
      - 4,371 hold buffers
      - clock tree hold: scan chains by clock gate
+   * - first routed database and whole sign-off
+     - 6013f27
+     - GDS; sign-off FAIL (routing, lvs, slack, clocks, electrical, record)
+     - -32.7 extracted (-2.11 at global route)
+     - -860
+     - -15.8 at SS
+     - 0 at global route
+     - 36 router markers, all on M5 at the north edge
+     - 9,909 cells, 62,756 placed
+     - first routed database and whole sign-off run
