@@ -79,14 +79,16 @@ or flow run that covers it.
        full estimates would count the macros twice.
      - serious
      - The locked figures are the differences (0.35 and 0.85 mW).
-     - power run, ``macro_power_mw`` about 36 mW
+     - power run, ``macro_power_mw`` about 36 mW: 37.18 mW in the first
+       whole sign-off run (run record of the first routed database)
    * - R10
      - One source point per bump and an open bump phase cannot meet 2.4% with
        M8 and M9 at 0.4 ohm a square.
      - serious
      - The phase is fixed, landing areas are 16 um inside the outline, M8 and
        M9 are at least 90% power, and the drop is split 1.0, 1.0, 0.2 and 0.2%.
-     - early IR run on the floorplan
+     - early IR run on the floorplan; sign-off's ir check on the first
+       routed database, fed only over the bump pins: VDD 1.25%, VSS 1.22%
    * - R11
      - The locked cell limit lets synthesis reach 150,000 cells.
      - serious
@@ -122,7 +124,9 @@ or flow run that covers it.
      - A macro clock set 50 ps early at SS is only about 30 ps early at FF.
      - moderate
      - The offset is set for 50 ps plus margin at FF.
-     - hold at FF after the clock tree
+     - hold at FF after the clock tree (``make check-macro-hold``): worst
+       25.9 ps over the 50 ps at the tree, 37.8 ps on the first routed
+       database's extracted parasitics
    * - R17
      - 1.0667 ns is 937.47 MHz.
      - moderate
