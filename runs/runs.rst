@@ -87,3 +87,14 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 36 router markers, all on M5 at the north edge
      - 9,909 cells, 62,756 placed
      - first routed database and whole sign-off run
+   * - second routing pass
+     - 49996ab
+     - GDS; sign-off FAIL only on stale pending rows, else OPEN (slack,
+       clocks, electrical)
+     - -69.0 extracted (+17.7 at global route)
+     - -524
+     - -2.8 at SS
+     - 0 at global route
+     - 0 router markers; routing and lvs pass
+     - 9,940 cells, 62,984 placed
+     - second routing pass
