@@ -81,3 +81,10 @@ min = 2.0
 [[goal]]
 figure = "bench_max_loop_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: die 229.23 x 144.99 um, from the core that
+# 53% starting utilization gives at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 33235.0
+max = 33237.0
