@@ -17,6 +17,10 @@ export FLOW_HOME CORE_SIZE
 export BUILD_DIR := $(BUILD)
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The database that sign-off, the own checks and the views read
+FINAL_STAGE := 7_eco
+export FINAL_STAGE
 KIT_LEF  := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix --lef $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
              asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -88,6 +92,7 @@ extract: finish
 
 eco: extract
 	$(call stage,7_eco,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/eco.tcl)
+	$(call stage,7_spef,$(BUILD)/7_eco.spef,$(BUILD)/7_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=7_eco $(RUN_TCL) flow/extract.tcl)
 	$(call stage,7_gds,$(BUILD)/7_eco.gds,$(BUILD)/7_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/7_eco.def,$(BUILD)/7_eco.gds))
 
 # Hand-off views of the final database: Liberty and SPEF for each corner in
@@ -124,7 +129,7 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_L
 # own checks. Both run to the end, and the target fails if either failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-signoff: extract
+signoff: eco
 	@status=0; \
 	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks SCAN_STAGE=final || status=1; \

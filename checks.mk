@@ -4,6 +4,7 @@ CHECKS  ?= build/checks
 PYTHON  ?= python3
 RUN_TCL ?= openroad -no_init -exit
 BUILD   ?= build/prs
+FINAL_STAGE ?= 7_eco
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
         check-size check-size-bad check-macro-hold check-macro-hold-bad
@@ -32,7 +33,7 @@ endef
 # Scan shift through every chain, on the netlist of the placed database or,
 # with SCAN_STAGE=final, of the final one. SCAN_NETLIST takes a netlist as it is.
 SCAN_STAGE   ?= place
-SCAN_DB      ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/6_final.odb,$(BUILD)/4_place.odb)
+SCAN_DB      ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(FINAL_STAGE).odb,$(BUILD)/4_place.odb)
 SCAN_NETLIST ?=
 SCAN_CHAINS  ?= $(BUILD)/scan_chains.json
 SCAN_SIM     ?= icarus
@@ -57,7 +58,7 @@ check-reset-x-bad:
 
 # Placed cell count, floorplan utilization and SLVT share
 SIZE_FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
-SIZE_PLACED_DB    ?= $(BUILD)/4_place.odb
+SIZE_PLACED_DB    ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(FINAL_STAGE).odb,$(BUILD)/4_place.odb)
 
 check-size:
 	@mkdir -p $(CHECKS)
@@ -76,8 +77,8 @@ check-size-bad:
 
 # Hold at the macro inputs at FF once the clock tree is built, or with
 # SCAN_STAGE=final on the final database and its extracted parasitics
-HOLD_DB   ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/6_final.odb,$(BUILD)/5_1_cts.odb)
-HOLD_SPEF ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/6_final.spef)
+HOLD_DB   ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(FINAL_STAGE).odb,$(BUILD)/5_1_cts.odb)
+HOLD_SPEF ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(FINAL_STAGE).spef)
 
 check-macro-hold:
 	$(PYTHON) scripts/check_macro_hold.py --db $(HOLD_DB) $(if $(HOLD_SPEF),--spef $(HOLD_SPEF)) --work $(CHECKS)
