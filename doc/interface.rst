@@ -594,7 +594,10 @@ finish every packet that they hold and send all of its beats. A beat taken in
 the cycle after the ``in_end`` beat is held and parsed after the test. The
 test itself takes about 5,400 cycles of ``clk``. When it ends, ``in_ready``
 rises again, STATUS shows done and the fail bits, the banks are empty, the
-action tables give no fields, and software must load the tables again.
+action tables give no fields, and software must load the tables again. The
+fail bits include the compare of every read in the test. A read's compare
+reaches its macro's fail flag two cycles after the macro takes the read, and
+the last read is followed by the 256 writes of the fill pass.
 
 A miss in each engine's copy of a table is reported per macro. The stash is
 held in flops, is not tested, and keeps its contents.

@@ -316,6 +316,18 @@ to the BIST sequencer and compares its own read data. The sequencer runs
 March C- on all twelve macros at once over 256 addresses, so a 64-deep macro
 takes part only in the first quarter of each pass.
 
+The collar's compare is pipelined. A header buffer's 256-bit read data, XORed
+with the background and ORed down to one bit, does not fit in the cycle after
+the read behind the macro's derated clock-to-output. On the routed database
+that path missed setup by 69 ps at SS. The collar therefore registers the OR of
+each 32-bit group of the XOR, and the OR of those group flops sets the sticky
+fail flag a cycle later, two edges after the macro takes the read. This costs
+8, 2 and 1 flops in the collars of the 256, 64 and 28-bit macros, 34 in all,
+where registering the read data would cost a flop per bit. The last read of
+the march is followed by the 256 writes of the closing fill pass, so every
+compare has reached its flag long before the sequencer captures the flags and
+raises done, and the extra stage adds no cycle to the test.
+
 Floorplan
 ---------
 

@@ -1,4 +1,9 @@
-// Memory BIST collar: port mux in front of one macro and its own read compare
+// Memory BIST collar in front of one macro. In BIST mode it hands the macro's
+// port to the sequencer, writes the background word that the sequencer asks
+// for and compares every checked read against it. The compare takes two
+// stages: the macro's read data is XORed with the background and ORed in
+// groups of 32 bits into flops, and the OR of those flops sets the sticky
+// fail flag one cycle later, two edges after the macro takes the read.
 module prs_collar #(
     parameter int WIDTH      = 64,
     parameter int ADDR_WIDTH = 8
@@ -29,13 +34,22 @@ module prs_collar #(
     input  logic [WIDTH-1:0]      macro_rd
 );
 
-    logic in_range;
-    logic even_bit;
-    logic odd_bit;
-    logic check_q;
-    logic even_q;
-    logic odd_q;
-    logic mismatch;
+    // The full 256-bit OR does not fit behind the macro's clock-to-output, so
+    // we register the OR of each 32-bit group. That costs 8, 2 and 1 flops on
+    // the 256, 64 and 28-bit macros, against a flop per bit for the read data.
+    localparam int GROUP_WIDTH = 32;
+    localparam int GROUPS      = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
+
+    logic              in_range;
+    logic              even_bit;
+    logic              odd_bit;
+    logic              check_q;
+    logic              even_q;
+    logic              odd_q;
+    logic [WIDTH-1:0]  difference;
+    logic [GROUPS-1:0] group_miss;
+    logic [GROUPS-1:0] group_miss_q;
+    logic              mismatch;
 
     // Shallow macros take part only in the low part of the address range
     if (ADDR_WIDTH < 8) begin : g_range
@@ -61,12 +75,25 @@ module prs_collar #(
         odd_q   <= odd_bit;
     end
 
-    assign mismatch = macro_rd != {(WIDTH / 2){odd_q, even_q}};
+    assign difference = macro_rd ^ {(WIDTH / 2){odd_q, even_q}};
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        localparam int LOW  = g * GROUP_WIDTH;
+        localparam int HIGH = (LOW + GROUP_WIDTH < WIDTH) ? LOW + GROUP_WIDTH - 1 : WIDTH - 1;
+        assign group_miss[g] = |difference[HIGH:LOW];
+    end
+
+    // Group misses
+    always_ff @(posedge clk) begin
+        group_miss_q <= {GROUPS{rst_n & check_q}} & group_miss;
+    end
+
+    assign mismatch = |group_miss_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n || bist_clear) begin
             bist_fail <= 1'b0;
-        end else if (check_q && mismatch) begin
+        end else if (mismatch) begin
             bist_fail <= 1'b1;
         end
     end

@@ -160,6 +160,9 @@ module prs_mbist (
     end
 
     // Fail flags, held from the end of the test and not reset
+    // A collar sets its flag two edges after its macro takes a read. The last
+    // read is followed by the 256 writes of the fill pass, so the flags have
+    // settled long before finish and done needs no extra wait.
     always_ff @(posedge clk) begin
         if (bist_mode && finish) begin
             bist_fail <= bist_fail_in;
