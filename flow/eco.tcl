@@ -66,6 +66,8 @@ dict for {net slew} $slow_clock_nets {
 }
 puts "eco: [dict size $slow_clock_nets] clock nets over $clock_sink_slew_ss_ps ps at SS"
 
+source flow/vt_swap.tcl
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps

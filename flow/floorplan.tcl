@@ -5,6 +5,23 @@ read_verilog $build/1_synth.v
 link_design $design
 read_sdc constraints/prs.sdc
 
+# Synthesis buffers
+# ABC buffers high fanout nets for its own delay target without knowing
+# where the loads will be, and insbuf adds one where two ports share a net.
+# They all go here, and placement buffers again from real positions.
+proc count_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set synth_buffers [count_buffers]
+remove_buffers
+puts "floorplan: $synth_buffers buffers from synthesis, [count_buffers] kept after remove_buffers"
+
 # The margin lets the straps reach past the outer rails, whose vias would be
 # cut off on a core edge that is also the die edge. It is a whole number of
 # rows and of M4 tracks, so that macros sit flush with the core edge.
