@@ -35,7 +35,7 @@ DESIGN_SOURCES  = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) files
 DESIGN_INCLUDES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) inc)
 
 TOOLS    = yosys=$(shell $(YOSYS) -V | tr -c 'A-Za-z0-9.+\n' _) openroad=$(shell $(OPENROAD) -version | tr -c 'A-Za-z0-9.+\n' _)
-SETTINGS = flow/setup.tcl flow/prs/setup.tcl CORE_SIZE=$(CORE_SIZE) $(TOOLS)
+SETTINGS = flow/setup.tcl flow/prs/setup.tcl flow/prs/layer_rc.tcl CORE_SIZE=$(CORE_SIZE) $(TOOLS)
 SDC      = constraints/prs.sdc constraints/prs_common.sdc
 
 # $(call stage,NAME,OUTPUTS,INPUTS,COMMAND)
@@ -91,7 +91,7 @@ extract: finish
 	$(call stage,6_spef,$(BUILD)/6_final.spef,$(BUILD)/6_final.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=6_final $(RUN_TCL) flow/extract.tcl)
 
 eco: extract
-	$(call stage,7_eco,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/eco.tcl)
+	$(call stage,7_eco,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl flow/vt_swap.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/eco.tcl)
 	$(call stage,7_spef,$(BUILD)/7_eco.spef,$(BUILD)/7_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=7_eco $(RUN_TCL) flow/extract.tcl)
 	$(call stage,7_gds,$(BUILD)/7_eco.gds,$(BUILD)/7_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/7_eco.def,$(BUILD)/7_eco.gds))
 

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. A second review of the plan added cases C1 to C5, and the first
-implementation added F1 to F4. Each row gives the failing case, its
+implementation added F1 to F5. Each row gives the failing case, its
 severity, the fix now in the design, and the testbench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -200,3 +200,14 @@ or flow run that covers it.
        stage outside the loop. Placed slack on these paths rose from +3 to
        +253 ps.
      - ``workload``, placement timing
+   * - F5
+     - On the second routed database the BIST collar of a header buffer
+       missed setup by 69 ps at SS. Its 256-bit read compare and the OR of
+       the whole word sat in the cycle behind the macro's derated
+       clock-to-output.
+     - serious
+     - The collar registers the OR of each 32-bit group, and the fail flag
+       is set a cycle later. The fill pass follows the last read, so done
+       needs no extra cycle (34 flops in all).
+     - ``bist``, ``bad_bist``, gate simulation of both netlists, sign-off
+       timing

@@ -26,9 +26,20 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 set_wire_rc -clock -layer $tree_wire_layer
 set_routing_layers -clock [join $tree_route_layers -]
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $tree_sink_cluster_size \
+  -sink_clustering_max_diameter $tree_sink_cluster_diameter \
+  -macro_clustering_size $tree_gate_cluster_size \
+  -macro_clustering_max_diameter $tree_gate_cluster_diameter \
+  -balance_levels -apply_ndr none
+repair_clock_nets -max_wire_length $tree_port_wire_um
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock pin slew, two rounds of driver sizing at most
+foreach round {1 2} {
+  if {[size_clock_drivers $tree_sink_slew_ps cts] == 0} break
+  estimate_parasitics -placement
+}
 
 # Mean register arrival of a clock, late (SS) or early (FF)
 proc mean_arrival {clock property} {

@@ -38,37 +38,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock slew: sign-off holds every register clock pin to 60 ps at TT, which
-# is about 75 ps at SS. repair_design leaves clock nets alone, so the driver
-# of each clock net with a slower sink is sized up one step here.
-set clock_sink_slew_ss_ps 75
-set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set slow_clock_nets {}
-foreach pin [all_registers -clock_pins] {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $clock_sink_slew_ss_ps} {
-    dict set slow_clock_nets [get_full_name [get_nets -of_objects $pin]] $slew
-  }
-}
-dict for {net slew} $slow_clock_nets {
-  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-  set inst [get_cells -of_objects $driver]
-  set master [get_property [get_lib_cells -of_objects $inst] name]
-  if {[dict exists $clock_upsize $master]} {
-    replace_cell $inst [dict get $clock_upsize $master]
-    puts [format "eco: clock net %s, sink slew %.1f ps at SS, driver %s from %s to %s" $net $slew \
-      [get_full_name $inst] $master [dict get $clock_upsize $master]]
-  } else {
-    puts [format "eco: clock net %s, sink slew %.1f ps at SS, driver %s (%s) has no larger size here" $net $slew \
-      [get_full_name $inst] $master]
-  }
-}
-puts "eco: [dict size $slow_clock_nets] clock nets over $clock_sink_slew_ss_ps ps at SS"
+# Clock slew
+# repair_design leaves clock nets alone, so the driver of each clock net with
+# a slow sink is sized up here.
+size_clock_drivers $eco_sink_slew_ps eco
 
 source flow/vt_swap.tcl
 
-repair_design
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 

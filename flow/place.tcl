@@ -11,8 +11,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Electrical repair on placement wires. Without parasitics repair_design
+# falls back to wire load models and buffered nothing here.
 buffer_ports -inputs -outputs
-repair_design
+estimate_parasitics -placement
+repair_design -slew_margin $place_slew_margin_pct -cap_margin $place_slew_margin_pct
 detailed_placement
 
 # Setup repair on legal positions, then legalize what it changed.

@@ -47,6 +47,7 @@ proc read_design {odb} {
   # The kit gives M8 and M9 no resistance; these are the extraction rules'.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  source flow/prs/layer_rc.tcl
 }
 
 proc dont_use_cells {} {

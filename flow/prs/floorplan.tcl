@@ -212,10 +212,12 @@ foreach engine {0 1} {
   }
 }
 
-# AHB-Lite with hclk and hresetn on the north edge, between the header
-# buffer and the banks, test ports east of the banks
-set ahb_region [format "top:%.3f-%.3f" [expr {$north_header_east + $pin_gap}] [expr {$north_banks_west - $pin_gap}]]
-set test_region [format "top:%.3f-%.3f" [expr {$north_banks_east + $pin_gap}] [expr {$core_x1 - $pin_gap}]]
+# AHB-Lite with hclk and hresetn on the north edge east of the banks, test
+# ports between the header buffer and the banks. The AHB-Lite registers sit
+# beside the table writer that their commands feed, east of the banks, and
+# with their pins in the west stretch the data nets ran 130 um.
+set ahb_region [format "top:%.3f-%.3f" [expr {$north_banks_east + $pin_gap}] [expr {$core_x1 - $pin_gap}]]
+set test_region [format "top:%.3f-%.3f" [expr {$north_header_east + $pin_gap}] [expr {$north_banks_west - $pin_gap}]]
 set_io_pin_constraint -region $ahb_region -pin_names [ports_named {h*}]
 set_io_pin_constraint -region $test_region -pin_names [ports_named {scan_* test_mode}]
 foreach bus {haddr hwdata hrdata} {

@@ -11,3 +11,7 @@ set route_layer_adjustments {M2 0.3 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.1}
 # 69 ps over the 320 ps slew limit on nets that global route had passed.
 set route_setup_margin_ps 20
 set route_slew_margin_pct 25
+
+# The ECO stage repairs on extracted parasitics, where nets that it adds or
+# changes have none until they are routed, so it keeps a small margin.
+set eco_slew_margin_pct 10

@@ -48,6 +48,7 @@ set supply_mv 630
 
 # placement
 set place_density 0.62
+set place_slew_margin_pct 20
 set max_routing_layer M7
 set min_routing_layer M2
 
