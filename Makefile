@@ -127,11 +127,12 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_L
 
 # Everything from a clean checkout to GDS, then sign-off and the project's
 # own checks. Both run to the end, and the target fails if either failed.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 
 signoff: eco
 	@status=0; \
-	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks SCAN_STAGE=final || status=1; \
 	exit $$status
 
