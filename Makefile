@@ -95,16 +95,33 @@ eco: extract
 	$(call stage,7_spef,$(BUILD)/7_eco.spef,$(BUILD)/7_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=7_eco $(RUN_TCL) flow/extract.tcl)
 	$(call stage,7_gds,$(BUILD)/7_eco.gds,$(BUILD)/7_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/7_eco.def,$(BUILD)/7_eco.gds))
 
-# Hand-off views of the final database: Liberty and SPEF for each corner in
-# a session of its own, the abstract, netlist, GDS and constraints
-VIEWS := $(BUILD)/views
+# Hand-off views of the final database, each kind in an openroad session of
+# its own: the abstract and netlists, Liberty for one corner a session, and
+# each mode's SDC as written out on this database. The SPEF serves every
+# corner, because the kit has one extraction rule set.
+VIEWS    := $(BUILD)/views
+FINAL    := $(BUILD)/$(FINAL_STAGE)
+MODE_SDC := $(SDC) constraints/prs_func.sdc constraints/prs_shift.sdc constraints/prs_capture.sdc
 
-views: finish
-	$(call stage,views_ss,$(VIEWS)/prs_ss.lib $(VIEWS)/prs_ss.spef $(VIEWS)/prs.lef $(VIEWS)/prs.v,$(BUILD)/6_final.odb flow/views.tcl $(SDC) constraints/prs_func.sdc $(SETTINGS),VIEW_CORNER=ss $(RUN_TCL) flow/views.tcl)
-	$(call stage,views_tt,$(VIEWS)/prs_tt.lib $(VIEWS)/prs_tt.spef,$(BUILD)/6_final.odb flow/views.tcl $(SDC) constraints/prs_func.sdc $(SETTINGS),VIEW_CORNER=tt $(RUN_TCL) flow/views.tcl)
-	$(call stage,views_ff,$(VIEWS)/prs_ff.lib $(VIEWS)/prs_ff.spef,$(BUILD)/6_final.odb flow/views.tcl $(SDC) constraints/prs_func.sdc $(SETTINGS),VIEW_CORNER=ff $(RUN_TCL) flow/views.tcl)
-	cp $(BUILD)/6_final.gds $(VIEWS)/prs.gds
-	cp constraints/prs_func.sdc constraints/prs_common.sdc $(VIEWS)/
+# $(call view_lib,CORNER) and $(call view_sdc,MODE)
+view_lib = $(call stage,views_lib_$(1),$(VIEWS)/prs_$(1).lib,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),VIEW_STEP=liberty VIEW_CORNER=$(1) $(RUN_TCL) flow/views.tcl)
+view_sdc = $(call stage,views_sdc_$(1),$(VIEWS)/prs_$(1).sdc,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),VIEW_STEP=sdc VIEW_MODE=$(1) $(RUN_TCL) flow/views.tcl)
+
+views: eco
+	$(call stage,views_physical,$(VIEWS)/prs.lef $(VIEWS)/prs.v $(VIEWS)/prs_physical.v,$(FINAL).odb flow/views.tcl $(SETTINGS),VIEW_STEP=physical $(RUN_TCL) flow/views.tcl)
+	$(call view_lib,ss)
+	$(call view_lib,tt)
+	$(call view_lib,ff)
+	$(call view_sdc,func)
+	$(call view_sdc,shift)
+	$(call view_sdc,capture)
+	$(call stage,views_grid,$(VIEWS)/prs_grid.rst,$(FINAL).odb scripts/grid_table.tcl,GRID_DB=$(FINAL).odb GRID_RST=$(VIEWS)/prs_grid.rst $(RUN_TCL) scripts/grid_table.tcl)
+	@mkdir -p $(VIEWS)/constraints $(VIEWS)/grid
+	cp $(FINAL).gds $(VIEWS)/prs.gds
+	cp $(FINAL).spef $(VIEWS)/prs.spef
+	cp $(BUILD)/scan_chains.json $(VIEWS)/
+	cp $(MODE_SDC) $(VIEWS)/constraints/
+	cp --parents flow/pdn.tcl flow/prs/pdn.tcl $(VIEWS)/grid/
 
 # GDS from a DEF with KLayout, the kit's .lyt and the cells' GDS. The .lyt
 # names its LEFs relative to the DEF's folder, so one is written beside

@@ -7,10 +7,10 @@ BUILD   ?= build/prs
 FINAL_STAGE ?= 7_eco
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
-        check-size check-size-bad check-macro-hold check-macro-hold-bad
+        check-size check-size-bad check-macro-hold check-macro-hold-bad check-views check-views-bad
 
-checks: check-scan check-reset-x check-size check-macro-hold
-checks-bad: check-scan-bad check-reset-x-bad check-size-bad check-macro-hold-bad
+checks: check-scan check-reset-x check-size check-macro-hold check-views
+checks-bad: check-scan-bad check-reset-x-bad check-size-bad check-macro-hold-bad check-views-bad
 
 # $(call reject,CHECK,CASES,COMMAND) passes when COMMAND fails on every case
 # ($$case) with "FAIL <expect>:", the reason that the case names.
@@ -86,3 +86,11 @@ check-macro-hold:
 check-macro-hold-bad:
 	$(call reject,check-macro-hold,$(wildcard tests/cases/macro_hold_bad_*.json),\
 	  $(PYTHON) scripts/check_macro_hold.py --case $$case --work $(CHECKS))
+
+# Hand-off views against the netlist and the pin plan, each read once
+check-views: views
+	$(PYTHON) scripts/check_views.py --views $(VIEWS)
+
+check-views-bad: views
+	$(call reject,check-views,$(wildcard tests/cases/views_bad_*.json),\
+	  $(PYTHON) scripts/check_views.py --views $(VIEWS) --case $$case)

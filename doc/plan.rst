@@ -403,12 +403,39 @@ power. Drop scales with current, so this is 2.4% at the peak load itself
 is back-to-back 64-byte frames at six transitions each with every bank read
 every cycle, which is the workload run of the testbench.
 
-The kit's macro views charge about 2.65 mW for each clocked macro (1.345 pJ
-on each clock edge and 0.13 mW of leakage). The estimated figures are 3.0 mW
-for a way bank and 3.5 mW for a header buffer, so sign-off adds 0.35 mW and
-0.85 mW on top, and the action table stays at its view's 2.65 mW, above its
-0.8 mW estimate. The macros therefore draw about 36 mW at the workload, and
-these figures are estimates.
+The SRAM power of the specification is an estimate for a macro accessed
+every cycle. The kit's Liberty view of each of the three masters charges
+1.345 pJ on each edge of its clock and 128.9 uW of leakage, which is 2.65 mW
+for a macro clocked at 937.5 MHz whether it is accessed or not. Sign-off
+adds the difference to the view where the estimate is higher, and keeps the
+view's figure where it is higher already.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - estimate, accessed every cycle
+     - the kit's view at 937.5 MHz
+     - sign-off load
+   * - way bank (``fakeram_256x64``)
+     - 8
+     - 3.0 mW (estimate)
+     - 2.65 mW
+     - view plus 0.35 mW
+   * - header buffer (``fakeram7_64x256``)
+     - 2
+     - 3.5 mW (estimate)
+     - 2.65 mW
+     - view plus 0.85 mW
+   * - action table (``fakeram7_64x28``)
+     - 2
+     - 0.8 mW (estimate)
+     - 2.65 mW
+     - view alone
+
+The macros therefore draw about 36 mW at the workload, and every IR figure
+that rests on them is an estimate as well.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +450,151 @@ these figures are estimates.
      - 0.2%
    * - held back
      - 0.2%
+
+Static IR results
+~~~~~~~~~~~~~~~~~
+
+These results come from the whole sign-off run on the routed database of
+the second routing pass (flow commit 49996ab on the RTL of e83b62c). The
+run loads every cell with its power at the workload and every macro with
+the load of the table above, 54.3 mW in all at SS, and feeds each rail only
+at its six landing areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop at the peak load
+     - at 1.25 times the peak load
+     - limit at 1.25 times
+   * - VDD
+     - 1.248% (7.86 mV)
+     - 1.560%
+     - 3%
+   * - VSS
+     - 1.224% (7.71 mV)
+     - 1.530%
+     - 3%
+
+Both rails are within the limit with about half of it to spare, and the
+integration notes give the rest to the chip's own grid. The worst pins on
+both rails are the action tables' supply pins on the east edge, where
+2.65 mW enter a macro of 14.63 x 6.00 um through its M4 pins. The worst
+standard cells see about half that drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - instance
+     - cell
+     - x, y (um)
+     - drop
+   * - VDD
+     - ``u_eng1.u_action.u_sram.u_macro``
+     - ``fakeram7_64x28``
+     - 219.75, 86.04
+     - 7.86 mV (1.248%)
+   * - VDD
+     - ``u_eng0.u_action.u_sram.u_macro``
+     - ``fakeram7_64x28``
+     - 219.75, 59.28
+     - 7.83 mV (1.242%)
+   * - VDD
+     - ``u_eng0.u_hdrbuf.u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - 18.79, 25.63
+     - 4.35 mV (0.691%)
+   * - VDD
+     - ``u_eng1_u_action_u_sram_u_macro_clkbuf``, the worst cell
+     - ``BUFx4_ASAP7_75t_L``
+     - 209.71, 83.43
+     - 3.82 mV (0.606%)
+   * - VSS
+     - ``u_eng0.u_action.u_sram.u_macro``
+     - ``fakeram7_64x28``
+     - 219.75, 58.90
+     - 7.71 mV (1.224%)
+   * - VSS
+     - ``u_eng1.u_action.u_sram.u_macro``
+     - ``fakeram7_64x28``
+     - 219.75, 86.42
+     - 7.65 mV (1.215%)
+   * - VSS
+     - ``output8487``, the worst cell
+     - ``BUFx2_ASAP7_75t_L``
+     - 226.77, 95.58
+     - 4.24 mV (0.672%)
+
+.. figure:: images/ir_VDD.png
+   :width: 480
+
+   VDD drop at the peak load, from the whole sign-off run on the routed
+   database of the second routing pass (flow commit 49996ab). Each square
+   is the worst pin drop within 1 um, on a scale from 0 mV (dark) to 8 mV
+   (yellow) with a tick every 1 mV. Macro pins are the squares with a black
+   edge, the white outlines are the VDD landing areas, and grey has no cell
+   pin (the macros). Drawn by ``scripts/ir_results.py`` from the run's
+   ``ir/VDD.voltage.csv``.
+
+.. figure:: images/ir_VSS.png
+   :width: 480
+
+   VSS drop (rise above ground) at the peak load, from the same run and
+   drawn the same way from its ``ir/VSS.voltage.csv``, with the VSS
+   landing areas outlined.
+
+The run reports the drop only at the pins. To split it along the path,
+``scripts/ir_network.tcl`` builds each rail's network again on the same
+database, with the loads and layer resistances that the run's own script
+records, and writes it as SPICE. ``scripts/ir_results.py`` solves it and
+finds the drop at M8 and at M5 above every pin, as the early IR run does on
+the floorplan. The solved drop agrees with the run's own at all 433,045 pins
+within 0.7 uV, so the split is that of the signed-off network.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path, worst place
+     - VDD
+     - VSS
+     - budget
+   * - bumps to M8 (M9, M8 and their vias)
+     - 0.629%
+     - 0.624%
+     - 1.0%
+   * - M8 to M5 (V7, M7 to M5 and their vias)
+     - 0.455%
+     - 0.403%
+     - 1.0%
+   * - M5 to the cell pins (M2, M1 and the lower vias)
+     - 0.127%
+     - 0.131%
+     - 0.2%
+   * - bumps to the worst cell pin
+     - 0.655%
+     - 0.672%
+     - 2.2%
+   * - bumps to the worst macro pin
+     - 1.248%
+     - 1.224%
+     - 2.2%
+
+Every part of the standard cells' path is within its budget. The action
+tables take a different path at the bottom, from the M5 straps through
+M4 to M5 vias into their own M4 pins, and that last step is 0.376% on VDD
+(0.628% to M8, 0.244% from M8 to M5) and 0.301% on VSS (0.602% and
+0.321%). It is above the 0.2% given to the rails, and their whole drop
+stays within the 2.2% of the three parts together, which leaves the 0.2%
+held back untouched. The figures here are rebuilt from a sign-off run's
+output folder with one openroad session a rail and the script::
+
+    IR_NET=VDD IR_DB=build/prs/6_final.odb IR_RUN=build/signoff/prs \
+      IR_OUT=build/prs/ir IR_SUPPLY_MV=630 openroad -no_init -exit scripts/ir_network.tcl
+    python3 scripts/ir_results.py --run build/signoff/prs --network build/prs/ir --images doc/images
+
+with ``IR_NET=VSS`` for the second rail and ``IR_DB`` the database that the
+run read.
 
 Test
 ----
