@@ -93,15 +93,11 @@ detailed_route -output_drc $build/reports/eco_drc.rpt \
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
 # Fill again, plain fill only as in the finishing stage
-set fill_masters {}
-foreach flavour $vt_flavours {
-  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill_masters
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 report_design_area
 
 write_db $build/7_eco.odb
 write_def $build/7_eco.def
-write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/7_eco.v
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/7_eco.v

@@ -9,11 +9,7 @@ read_design $build/5_2_route.odb
 # done, while its fill cells have no metal beyond the rails. The placer
 # fills each gap with the flavour of its neighbours, so every flavour is
 # offered.
-set fill_masters {}
-foreach flavour $vt_flavours {
-  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill_masters
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
@@ -40,4 +36,4 @@ dict for {kind count} $counts {
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_masters $tap_cell] $build/6_final.v
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/6_final.v
