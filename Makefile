@@ -83,7 +83,7 @@ route: cts
 	$(call stage,5_2_route,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def,$(BUILD)/5_1_cts.odb flow/route.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/route.tcl)
 
 finish: route
-	$(call stage,6_final,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v,$(BUILD)/5_2_route.odb flow/finish.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/finish.tcl)
+	$(call stage,6_final,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v,$(BUILD)/5_2_route.odb flow/finish.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/finish.tcl)
 	$(call stage,6_gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/6_final.def,$(BUILD)/6_final.gds))
 	$(call stage,6_image,$(BUILD)/final.png,$(BUILD)/6_final.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/6_final.def $(BUILD)/final.png $(IMAGE_LEFS))
 

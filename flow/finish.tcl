@@ -1,5 +1,6 @@
 # Finishing stage: fill, final database, DEF and netlist
 source flow/setup.tcl
+source flow/prs/routing.tcl
 set ::clock_tree_built 1
 read_design $build/5_2_route.odb
 

@@ -15,3 +15,7 @@ set route_slew_margin_pct 25
 # The ECO stage repairs on extracted parasitics, where nets that it adds or
 # changes have none until they are routed, so it keeps a small margin.
 set eco_slew_margin_pct 10
+
+# Plain fill in every flavour, so that each gap takes its neighbours' flavour
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

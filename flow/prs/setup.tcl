@@ -10,9 +10,6 @@ set synth_flavour L
 set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 set macro_masters {fakeram7_64x256 fakeram_256x64 fakeram7_64x28}
 set tie_cells {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
-# Plain fill in every flavour, so that each gap takes its neighbours' flavour
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # corners
 set corners {ss ff}
