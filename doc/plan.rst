@@ -354,7 +354,13 @@ north half, so that both run west to east like the data.
   and the extractors and field registers fill the east end of each half. In
   the corners the action tables lay under the bumps' weakest straps, and the
   VSS drop from the bumps to M8 read 1.03% there against a 1.0% share.
-* The AHB-Lite slave and the test ports use the north edge.
+* The AHB-Lite pins, with ``hclk`` and ``hresetn``, lie on the north edge east
+  of engine 1's banks. The AHB-Lite registers are placed there, beside the
+  table writer that their commands feed. The test ports use the north
+  stretch between engine 1's header buffer and its banks, since scan chains
+  are stitched by location and have no preferred side. The two stretches
+  were the other way round up to the second routing pass, and the AHB-Lite
+  data nets then crossed 130 um of the block.
 
 Signals route on M1 to M7, and M8 and M9 carry only power.
 
@@ -384,6 +390,11 @@ The die's height is 144.99 um because the core's height is a whole number
 of 0.27 um rows (521) and the die adds 2.16 um on each side. From the
 freeze on, an RTL change needs a reason from a report, a review finding or
 a failing test, and the commit that makes it names that reason.
+
+One RTL change has been made since the freeze. The BIST collar registers its
+read compare in 32-bit groups (Memories, above), because the header buffer's
+compare missed setup by 69 ps at SS on the second routed database. It adds
+34 flops and changes no port or functional path.
 
 Power grid
 ----------
