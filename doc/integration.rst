@@ -55,8 +55,10 @@ Pins
 Every signal pin is a shape 0.084 um deep and 0.024 um wide at the die
 edge, on M4 on the west and east edges and on M5 on the north edge, at a
 0.096 um pitch inside each group. The south edge has no pins. Positions are
-the pin centres in the LEF view of the second routing pass (flow commit
-49996ab). The LEF of the release is the reference, and ``make check-views``
+the pin centres in the LEF view of the final database (ECO stage, flow
+commit 0fc8649). The AHB-Lite pins sit east of engine 1's banks, beside the
+registers that they feed, and the test ports between engine 1's header
+buffer and its banks. The LEF of the release is the reference, and ``make check-views``
 holds every pin to its edge and layer.
 
 .. list-table::
@@ -88,18 +90,19 @@ holds every pin to its edge and layer.
        ``fld_container[31:16]``
      - y 93.18 to 106.91
    * - north, M5
-     - ``htrans[0]``, ``hclk``, ``hready``, ``hwrite``, ``hsize[1]``,
-       ``hresp``, ``hsize[2]``, ``htrans[1]``, ``hreadyout``, ``hsel``,
-       ``hresetn``, ``hsize[0]``, ``haddr[0]`` to ``haddr[11]``,
-       ``hwdata[0]`` to ``hwdata[31]``, ``hrdata[0]`` to ``hrdata[31]``
-     - x 49.50 to 57.85
-   * - north, M5
-     - ``scan_out`` 0, 10 to 19, 1, 20 to 27, 2 to 9, then ``test_mode``,
-       ``scan_en``
-     - x 193.88 to 196.67
-   * - north, M5
      - ``scan_in`` 9 to 2, 27 to 20, 1, 19 to 10, 0
-     - x 220.48 to 223.07
+     - x 52.38 to 54.97
+   * - north, M5
+     - ``scan_en``, ``test_mode``, then ``scan_out`` in the order of their
+       names as text (0, 1, 10 to 19, 2, 20 to 27, 3 to 9)
+     - x 55.06 to 57.85
+   * - north, M5
+     - AHB-Lite: ``hwrite``, ``htrans[1]``, ``hsize[2:0]``, ``hsel``,
+       ``hresp``, ``hresetn``, ``hreadyout``, ``hready``, then
+       ``hrdata[0]`` to ``hrdata[31]`` (x 194.74 to 197.71), ``hwdata[0]``
+       to ``hwdata[31]`` (x 197.81 to 200.78), ``hclk`` (x 200.99),
+       ``haddr[0]`` to ``haddr[11]`` (x 202.80 to 203.86) and ``htrans[0]``
+     - x 193.88 to 223.07
 
 Inside each bus the bits run in index order, lowest first.
 
@@ -120,14 +123,14 @@ Clocks
      - 937.5 MHz
      - the port group's core clock, the same clock as the ingress buffer
        and the header-vector builder
-     - 32.1
-     - 215 to 434
+     - 4.4
+     - 214 to 450
    * - ``hclk``
-     - north, x 49.60
+     - north, x 200.99
      - 500 MHz
      - the fabric clock of the AHB-Lite master
-     - 38.9
-     - 184 to 209
+     - 5.4
+     - 100 to 125
 
 The two clocks are asynchronous to each other and every crossing is
 synchronized inside the block. The insertion delay is the Liberty view's
@@ -135,8 +138,9 @@ synchronized inside the block. The insertion delay is the Liberty view's
 every clock pin of the clock's registers and macros. The SRAM clock pins are
 clocked ahead of the flops that feed them on purpose, to meet the macros'
 hold. At TT the same figures
-are 169 to 348 ps and 150 to 173 ps, and at FF 142 to 298 ps and 131 to
-152 ps.
+are 163 to 343 ps and 75 to 93 ps, and at FF 135 to 286 ps and 61 to
+75 ps. Both clock ports drive a buffer chain inside the block, so the chip
+sees a small pin load.
 
 Every port budget below counts from the mean clock arrival at the block's
 port registers, so the chip's clock tree must deliver ``clk`` to the ingress
@@ -702,19 +706,19 @@ sign-off measures at the peak load.
      - block, at 1.25 times
      - left for the chip's grid and bumps, at 1.25 times
    * - VDD
-     - 1.248% (7.86 mV)
-     - 1.560% (9.83 mV)
-     - 1.440% (9.07 mV)
+     - 1.242% (7.83 mV)
+     - 1.553% (9.78 mV)
+     - 1.447% (9.12 mV)
    * - VSS
-     - 1.224% (7.71 mV)
-     - 1.530% (9.64 mV)
-     - 1.470% (9.26 mV)
+     - 1.220% (7.69 mV)
+     - 1.525% (9.61 mV)
+     - 1.475% (9.29 mV)
 
-These are the figures of the routed database of the second routing pass
-(see Final figures), at 0.63 V and the workload's power of 54.3 mW at SS,
+These are the figures of the final database (see Final figures), at 0.63 V
+and the workload's power of 54.6 mW at SS,
 fed only from the landing areas. The chip's drop from its supply to each
 landing area, with every block at 1.25 times its peak load, must therefore
-stay within 1.44% (9.07 mV) on VDD and 1.47% (9.26 mV) on VSS. At 1.25 times
+stay within 1.44% (9.12 mV) on VDD and 1.47% (9.29 mV) on VSS. At 1.25 times
 the peak load the block draws 108 mA, about 18 mA for each bump on average.
 The SRAM power behind these figures is an estimate. The plan's Power grid
 section gives the macro figures, the drop maps, the worst instances and the
@@ -801,51 +805,49 @@ clock-to-output, which would hide hold at the top.
 Final figures
 -------------
 
-This section holds the figures of the database that is handed over, and the
-final run will replace them. Until then they are those of the routed
-database of the second routing pass (flow commit 49996ab on the RTL of
-e83b62c), from the whole sign-off run on it, before the ECO stage.
+These are the figures of the database that is handed over, the ECO stage of
+the closure pass (flow commit 0fc8649), from the whole sign-off run on it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - second routing pass
+     - final database
      - limit
-   * - setup WNS, ``func`` at SS, TT and FF
-     - -69.0 ps (47 endpoints, TNS -0.52 ns), +141.0 ps, +223.0 ps
-     - 0
-   * - setup WNS, ``shift`` at SS
-     - +695.4 ps
+   * - setup WNS in every mode at SS, TT and FF
+     - +2.5 ps at SS
      - 0
    * - hold WNS at SS, TT and FF
-     - -2.8 ps (``scan_in[26]`` to its first flop), +2.9 ps, -1.7 ps
+     - -1.4 ps at SS on one endpoint (header buffer read data to a window
+       flop), met at TT and FF
      - 0
-   * - slew at SS
-     - 188 pins over 320 ps
+   * - port register skew at SS
+     - 68.6 ps on one scan chain head, the other 573 within
+     - 53.3 ps
+   * - slew at SS, TT and FF
+     - 115, 81 and 87 pins over 320 ps, worst 388.5 ps
      - none over
    * - clock slew at TT
-     - 7 clock pins over 60 ps
+     - no clock pin over 60 ps
      - none over
    * - static IR drop at the peak load, VDD and VSS
-     - 1.248% and 1.224%
+     - 1.242% and 1.220%
      - 2.4%
    * - static IR drop at 1.25 times the peak load, VDD and VSS
-     - 1.560% and 1.530%
+     - 1.553% and 1.525%
      - 3%
    * - power at the workload, SS
-     - 54.34 mW, of which 37.19 mW in the macros (estimate)
+     - 54.57 mW, of which 37.19 mW in the macros (estimate)
      -
-   * - placed cells
-     - 62,984
+   * - placed standard cells
+     - 63,047
      -
 
 Known limits of this release
 ----------------------------
 
-* The block is not signed off. Setup at SS, hold at SS and FF, slew and
-  clock slew miss as listed above, and the ECO stage that is to close them
-  has not run on this database yet.
+* The block is not signed off. One hold endpoint at SS, one port
+  register's skew and 115 slew pins at SS miss as listed above.
 * The SRAM macros have typical timing only, derated by 10%, and their power
   figures are estimates. The kit's macro views are not characterized
   silicon.

@@ -328,6 +328,48 @@ the march is followed by the 256 writes of the closing fill pass, so every
 compare has reached its flag long before the sequencer captures the flags and
 raises done, and the extra stage adds no cycle to the test.
 
+Size
+----
+
+The specification's 50,000 placed cells is an estimate that assumed about
+40,000 cells and 11,000 flops at synthesis. The RTL synthesizes to 12,877
+flops and 37,789 logic cells, because the window byte selects and the
+eight-entry extractor FIFOs are larger than the estimate assumed (first
+synthesis record). The clock tree, hold repair and electrical and timing
+repair then add about a quarter. Counted by kind on the final database
+(``make check-size SCAN_STAGE=final``, flow 0fc8649):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - logic
+     - 37,789
+   * - flops
+     - 12,877
+   * - clock gates
+     - 99
+   * - clock buffers
+     - 2,401
+   * - hold buffers
+     - 3,631
+   * - repair and port buffers
+     - 6,250
+   * - placed standard cells
+     - 63,047
+   * - taps (apart)
+     - 4,655
+   * - fill (apart)
+     - 366,178
+
+Synthesis also gives 28 tie cells, which the scan stage frees when it
+connects the ``scan_out`` ports, and 4,066 buffers, which the floorplan stage
+removes (size record). The planned size is therefore corrected to about
+51,000 cells before the clock tree and 63,000 placed, and the size check
+keeps the specification's 50,000 with its 25% tolerance, so it reports the
+count as a miss. Nothing is padded or cut to move the count.
+
 Floorplan
 ---------
 

@@ -93,3 +93,35 @@ The SLVT swap alone was first tried on the second pass's extracted
 database: 244 cells in two rounds took setup at SS from -69.0 to +10.3 ps
 with no wire change, and hold at FF from -5.3 to -10.3 ps, which hold repair
 in the ECO stage then takes.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second pass
+     - this pass
+   * - setup WNS at SS at placement (ideal clocks)
+     - +4.00 ps, kit RC
+     - +4.78 ps, fitted RC
+   * - setup WNS at SS after global route repair
+     - +17.70 ps
+     - -9.14 ps (after hold repair)
+   * - setup WNS at SS, extracted, before the ECO stage
+     - -68.98 ps
+     - -24.56 ps
+   * - SLVT cells swapped by the ECO stage
+     -
+     - 439, in one round, to +10.44 ps
+   * - setup WNS in sign-off, every mode at SS
+     - -69.0 ps
+     - +2.5 ps
+   * - SLVT share of the final database
+     - 1.8%
+     - 2.6%
+
+Every loop endpoint of both engines meets setup in sign-off. The loop's
+margin now rests on the ECO stage's swap: 2.5 ps is what repair left, and
+a change that moves placement must be judged with the swap included.

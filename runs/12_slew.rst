@@ -59,3 +59,35 @@ Fix
   location.
 * The tree stage buffers the clock ports' wires every 40 um.
 * The ECO stage repairs on extracted parasitics with a 10% margin.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins over 320 ps
+     - second pass
+     - this pass, after the ECO stage
+   * - SS
+     - 188 (434.8 ps)
+     - 115 (388.5 ps at ``_88640_/B2``)
+   * - TT
+     - 120
+     - 81
+   * - FF
+     - 143
+     - 87
+
+The AHB-Lite pins are no longer among the misses. Placement's repair found
+94 misses on estimated wires, global route's 176 with its 25% margin, and
+the ECO stage 61 with 10% on extracted parasitics, yet 115 remain in
+sign-off. The ECO stage's repair reads the extracted parasitics of the nets
+it leaves alone and has none for the nets it adds or changes, so it cannot
+see what the new buffers' wires will be. The remaining pins were not grouped by
+net and cause in this pass. The worst 20 in sign-off's report at SS are
+AO-gate inputs and the D pins of window row flops of several contexts (for
+example ``row_q[30]`` of three rows in engine 0), which points at nets that
+fan one bit of the header buffer's read data out to every context. They stay open in
+``signoff/pending`` after three attempts (placement, global route, ECO
+stage). A second ECO round on the new extraction was not run.

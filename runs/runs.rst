@@ -98,3 +98,35 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 0 router markers; routing and lvs pass
      - 9,940 cells, 62,984 placed
      - second routing pass
+   * - layer RC against extraction (on the second pass's database)
+     - 73d95c4
+     - analysis of a routed database
+     - -15.7 at global route with fitted RC, against -69.0 extracted
+     -
+     -
+     -
+     -
+     -
+     - layer RC
+   * - BIST collar compare in 32-bit groups
+     - 7dc7593
+     - RTL and synthesis; bench 12/12, coverage, mutants 28/30, gate
+       simulation
+     -
+     -
+     -
+     -
+     -
+     - 16,473 synthesized, 34 more flops
+     - design review F5
+   * - closure pass, ECO stage and whole sign-off
+     - 0fc8649
+     - ECO database and GDS; sign-off FAIL on two stale pending rows and
+       one hold endpoint and one port skew, else OPEN (slew)
+     - +2.5 (-24.6 extracted before the ECO stage, -9.1 at global route)
+     - 0
+     - -1.4 at SS
+     - 0 at global route
+     - 0 router markers; routing, lvs and drc pass
+     - 9,910 cells, 63,047 placed
+     - closure pass; transition loop; clock tree; slew; size
