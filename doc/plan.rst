@@ -507,11 +507,11 @@ that rests on them is an estimate as well.
 Static IR results
 ~~~~~~~~~~~~~~~~~
 
-These results come from the whole sign-off run on the routed database of
-the second routing pass (flow commit 49996ab on the RTL of e83b62c). The
-run loads every cell with its power at the workload and every macro with
-the load of the table above, 54.3 mW in all at SS, and feeds each rail only
-at its six landing areas.
+These results come from the whole sign-off run on the final database, the
+ECO stage of the closure pass (flow commit 0fc8649). The run loads every
+cell with its power at the workload and every macro with the load of the
+table above, 54.6 mW in all at SS, and feeds each rail only at its six
+landing areas.
 
 .. list-table::
    :header-rows: 1
@@ -521,12 +521,12 @@ at its six landing areas.
      - at 1.25 times the peak load
      - limit at 1.25 times
    * - VDD
-     - 1.248% (7.86 mV)
-     - 1.560%
+     - 1.242% (7.83 mV)
+     - 1.553%
      - 3%
    * - VSS
-     - 1.224% (7.71 mV)
-     - 1.530%
+     - 1.220% (7.69 mV)
+     - 1.525%
      - 3%
 
 Both rails are within the limit with about half of it to spare, and the
@@ -547,43 +547,43 @@ standard cells see about half that drop.
      - ``u_eng1.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 86.04
-     - 7.86 mV (1.248%)
+     - 7.83 mV (1.242%)
    * - VDD
      - ``u_eng0.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 59.28
-     - 7.83 mV (1.242%)
+     - 7.79 mV (1.236%)
    * - VDD
      - ``u_eng0.u_hdrbuf.u_sram.u_macro``
      - ``fakeram7_64x256``
      - 18.79, 25.63
-     - 4.35 mV (0.691%)
+     - 4.38 mV (0.696%)
    * - VDD
      - ``u_eng1_u_action_u_sram_u_macro_clkbuf``, the worst cell
-     - ``BUFx4_ASAP7_75t_L``
-     - 209.71, 83.43
-     - 3.82 mV (0.606%)
+     - ``BUFx8_ASAP7_75t_L``
+     - 209.79, 83.43
+     - 3.88 mV (0.615%)
    * - VSS
      - ``u_eng0.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 58.90
-     - 7.71 mV (1.224%)
+     - 7.69 mV (1.220%)
    * - VSS
      - ``u_eng1.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 86.42
-     - 7.65 mV (1.215%)
+     - 7.66 mV (1.215%)
    * - VSS
-     - ``output8487``, the worst cell
+     - ``output12184``, the worst cell
      - ``BUFx2_ASAP7_75t_L``
-     - 226.77, 95.58
-     - 4.24 mV (0.672%)
+     - 226.83, 94.50
+     - 4.19 mV (0.664%)
 
 .. figure:: images/ir_VDD.png
    :width: 480
 
-   VDD drop at the peak load, from the whole sign-off run on the routed
-   database of the second routing pass (flow commit 49996ab). Each square
+   VDD drop at the peak load, from the whole sign-off run on the final
+   database (ECO stage, flow commit 0fc8649). Each square
    is the worst pin drop within 1 um, on a scale from 0 mV (dark) to 8 mV
    (yellow) with a tick every 1 mV. Macro pins are the squares with a black
    edge, the white outlines are the VDD landing areas, and grey has no cell
@@ -603,7 +603,8 @@ database, with the loads and layer resistances that the run's own script
 records, and writes it as SPICE. ``scripts/ir_results.py`` solves it and
 finds the drop at M8 and at M5 above every pin, as the early IR run does on
 the floorplan. The solved drop agrees with the run's own at all 433,045 pins
-within 0.7 uV, so the split is that of the signed-off network.
+within 0.7 uV (433,892 pins on the final database), so the split is that
+of the signed-off network.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +614,7 @@ within 0.7 uV, so the split is that of the signed-off network.
      - VSS
      - budget
    * - bumps to M8 (M9, M8 and their vias)
-     - 0.629%
+     - 0.623%
      - 0.624%
      - 1.0%
    * - M8 to M5 (V7, M7 to M5 and their vias)
@@ -621,28 +622,28 @@ within 0.7 uV, so the split is that of the signed-off network.
      - 0.403%
      - 1.0%
    * - M5 to the cell pins (M2, M1 and the lower vias)
-     - 0.127%
-     - 0.131%
+     - 0.135%
+     - 0.158%
      - 0.2%
    * - bumps to the worst cell pin
-     - 0.655%
-     - 0.672%
+     - 0.650%
+     - 0.665%
      - 2.2%
    * - bumps to the worst macro pin
-     - 1.248%
-     - 1.224%
+     - 1.242%
+     - 1.220%
      - 2.2%
 
 Every part of the standard cells' path is within its budget. The action
 tables take a different path at the bottom, from the M5 straps through
 M4 to M5 vias into their own M4 pins, and that last step is 0.376% on VDD
-(0.628% to M8, 0.244% from M8 to M5) and 0.301% on VSS (0.602% and
+(0.622% to M8, 0.244% from M8 to M5) and 0.301% on VSS (0.599% and
 0.321%). It is above the 0.2% given to the rails, and their whole drop
 stays within the 2.2% of the three parts together, which leaves the 0.2%
 held back untouched. The figures here are rebuilt from a sign-off run's
 output folder with one openroad session a rail and the script::
 
-    IR_NET=VDD IR_DB=build/prs/6_final.odb IR_RUN=build/signoff/prs \
+    IR_NET=VDD IR_DB=build/prs/7_eco.odb IR_RUN=build/signoff/prs \
       IR_OUT=build/prs/ir IR_SUPPLY_MV=630 openroad -no_init -exit scripts/ir_network.tcl
     python3 scripts/ir_results.py --run build/signoff/prs --network build/prs/ir --images doc/images
 

@@ -62,30 +62,37 @@ purpose) and the worst register clock pin slew at SS.
      - second pass, tree stage
      - second pass, extracted
      - this pass, tree stage
+     - this pass, ECO stage, extracted
    * - ``clk`` mean register arrival, SS / FF (ps)
      - 496.9 / 271.6
      - 499.0 / 246.3
      - 453.8 / 241.8
+     - 406.3 / 212.1
    * - ``hclk`` mean register arrival, SS / FF (ps)
      - 279.8 / 153.2
      - 342.3 / 166.6
      - 158.3 / 76.7
+     - 154.4 / 74.9
    * - widest spread inside a gate group at SS (ps)
      -
      - 91.4
      - 100.5
+     - 122.7
    * - gate groups spread over 40 ps
      -
      - 14
+     - 17
      - 17
    * - worst register clock pin slew at SS (ps)
      - 38
      - 134.2
      - 42.1
-   * - hold buffers at the tree stage
-     - 4,205 (3,634 endpoints)
+     - 50.9
+   * - hold buffers
+     - 4,205 at the tree stage, 4,418 in all
      -
-     - 3,192 (2,323 endpoints)
+     - 3,192 at the tree stage
+     - 3,631 in all (286 at global route, 147 in the ECO stage)
 
 The latency fell by 43 ps at SS, most of it on the port wire, and the
 ``hclk`` tree by 122 ps, since its registers now sit at their pins. The hold
@@ -94,3 +101,9 @@ improve: tighter clusters do not change that a group's 256 flops lie on
 both sides of a bank pair. The cause is the placement of the window rows,
 and the fix that follows from it is a region for each row on one side of its
 pair, which was not tried in this pass.
+
+In sign-off on the final database no clock pin is over 60 ps at TT, and
+the clock slew item that was open passes. The spread inside the window row
+groups grew to 122.7 ps on extracted parasitics, and one scan chain head in
+such a group now misses the port register skew limit by 15.3 ps. That item
+stays open with the stock tree and this tree as its two attempts.
