@@ -149,6 +149,11 @@ What is open and why
 * Cell count, 26.1% over the specification's estimate. The plan's size is
   corrected (size record).
 
+``signoff run signoff/prs.toml --release`` on the same database, with the
+pending rows above, ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL prs (not signed off): 26 passed; failed: slack, clocks, electrical
+
 The whole ``make signoff`` from a clean checkout was started on commit
-0fc8649 and had not ended when this record was written. The
-``--release`` run is recorded in the release section of the README.
+0fc8649 and had not ended when this record was written.

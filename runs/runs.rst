@@ -130,3 +130,14 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 0 router markers; routing, lvs and drc pass
      - 9,910 cells, 63,047 placed
      - closure pass; transition loop; clock tree; slew; size
+
+   * - release run (``--release``) on the closure pass's database
+     - 0fc8649
+     - sign-off FAIL under the release bars: slack, clocks, electrical
+     - +2.5
+     - 0
+     - -1.4 at SS
+     -
+     - routing, lvs and drc pass
+     - 9,910 cells, 63,047 placed
+     - closure pass
