@@ -1,5 +1,5 @@
 Clock tree hold: scan chains by clock gate
-=========================================
+==========================================
 
 ``make finish`` on main at 9ba89e8 (RTL with the P4 stage, test controls
 from the mean clock arrival), 8 threads. Placement repeated the earlier

@@ -1,5 +1,5 @@
 Second routing pass: M5 straps inside the core, repair margins
-=============================================================
+==============================================================
 
 ``make finish`` with the flow of commit 49996ab on the RTL of e83b62c, then
 ``signoff run signoff/prs.toml --record`` on its final database in

@@ -1,5 +1,5 @@
 Clock tree: port wires, leaf clusters and clock pin slew
-=======================================================
+========================================================
 
 On the second routing pass the mean register arrival of ``clk`` was
 497 ps at SS and 272 ps at FF after the tree stage, seven clock pins were
