@@ -347,8 +347,11 @@ stage on extracted parasitics still has to close the last paths.
 Not checked
 -----------
 
-* The flow has not been rebuilt with ``layer_rc.tcl``, so its effect on
-  placement, the clock tree and repair is not measured.
+* The endpoint comparison was made on the second pass's database only.
+  On the closure pass, built with ``layer_rc.tcl`` (flow 0fc8649), setup
+  WNS read -9.14 ps after repair at global route and -24.56 ps on
+  extraction, a difference of 15.4 ps against 87 ps before. The worst 100
+  endpoints of that pass were not compared one by one.
 * Hold, the FF corner and slew were not compared. The SPEF was read for
   both corners, but only setup at SS was recorded.
 * ``pin_access`` was not run before the scratch global route. The route
