@@ -19,7 +19,7 @@ export BUILD_DIR := $(BUILD)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The database that sign-off, the own checks and the views read
-FINAL_STAGE := 7_eco
+FINAL_STAGE := 8_eco
 export FINAL_STAGE
 KIT_LEF  := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(addprefix --lef $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -90,10 +90,15 @@ finish: route
 extract: finish
 	$(call stage,6_spef,$(BUILD)/6_final.spef,$(BUILD)/6_final.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=6_final $(RUN_TCL) flow/extract.tcl)
 
+# Two ECO rounds, each on the extraction of the database before it
 eco: extract
 	$(call stage,7_eco,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl flow/vt_swap.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/eco.tcl)
 	$(call stage,7_spef,$(BUILD)/7_eco.spef,$(BUILD)/7_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=7_eco $(RUN_TCL) flow/extract.tcl)
 	$(call stage,7_gds,$(BUILD)/7_eco.gds,$(BUILD)/7_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/7_eco.def,$(BUILD)/7_eco.gds))
+	$(call stage,8_eco,$(BUILD)/8_eco.odb $(BUILD)/8_eco.def $(BUILD)/8_eco.v,$(BUILD)/7_eco.odb $(BUILD)/7_eco.spef flow/eco2.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/eco2.tcl)
+	$(call stage,8_spef,$(BUILD)/8_eco.spef,$(BUILD)/8_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=8_eco $(RUN_TCL) flow/extract.tcl)
+	$(call stage,8_gds,$(BUILD)/8_eco.gds,$(BUILD)/8_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/8_eco.def,$(BUILD)/8_eco.gds))
+	$(call stage,8_image,$(BUILD)/final_eco.png,$(BUILD)/8_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/8_eco.def $(BUILD)/final_eco.png $(IMAGE_LEFS))
 
 # Hand-off views of the final database, each kind in an openroad session of
 # its own: the abstract and netlists, Liberty for one corner a session, and
@@ -143,14 +148,18 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_L
 	  -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 
 # Everything from a clean checkout to GDS, then sign-off and the project's
-# own checks. Both run to the end, and the target fails if either failed.
+# own checks side by side, the checks' output after sign-off's. Both run to
+# the end, every own check too (make -k), and the target fails if either
+# failed.
 SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 
 signoff: eco
-	@status=0; \
+	@mkdir -p $(LOGS); status=0; \
+	$(MAKE) -k checks SCAN_STAGE=final > $(LOGS)/checks_final.log 2>&1 & checks=$$!; \
 	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks SCAN_STAGE=final || status=1; \
+	wait $$checks || { status=1; echo "own checks: FAILED"; }; \
+	echo "own checks, from $(LOGS)/checks_final.log:"; cat $(LOGS)/checks_final.log; \
 	exit $$status
 
 # Static IR on the floorplan's grid, fed only at the bump landing areas, with

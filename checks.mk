@@ -4,7 +4,7 @@ CHECKS  ?= build/checks
 PYTHON  ?= python3
 RUN_TCL ?= openroad -no_init -exit
 BUILD   ?= build/prs
-FINAL_STAGE ?= 7_eco
+FINAL_STAGE ?= 8_eco
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
         check-size check-size-bad check-macro-hold check-macro-hold-bad check-views check-views-bad

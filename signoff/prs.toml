@@ -5,7 +5,7 @@ patience = 4
 
 # A placed database can stand in for the final one while working: -D final=4_place
 [vars]
-final = "7_eco"
+final = "8_eco"
 
 [files]
 synth = "build/prs/1_synth.v"
