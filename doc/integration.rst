@@ -55,8 +55,8 @@ Pins
 Every signal pin is a shape 0.084 um deep and 0.024 um wide at the die
 edge, on M4 on the west and east edges and on M5 on the north edge, at a
 0.096 um pitch inside each group. The south edge has no pins. Positions are
-the pin centres in the LEF view of the final database (ECO stage, flow
-commit 0fc8649). The AHB-Lite pins sit east of engine 1's banks, beside the
+the pin centres in the LEF view of the final database (second ECO round,
+flow commit 8f73c86; the ECO rounds move no pin). The AHB-Lite pins sit east of engine 1's banks, beside the
 registers that they feed, and the test ports between engine 1's header
 buffer and its banks. The LEF of the release is the reference, and ``make check-views``
 holds every pin to its edge and layer.
@@ -728,7 +728,7 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the final database
-(``$(BUILD)/$(FINAL_STAGE).odb``, the ECO stage, with its SPEF and GDS) into
+(``$(BUILD)/$(FINAL_STAGE).odb``, the second ECO round, with its SPEF and GDS) into
 ``build/prs/views``, and ``make check-views`` reads each view once and holds
 the LEF's pins to the netlist's ports and to their edges and layers, the
 Liberty's pins, clocks and arcs to the netlist and to each port's clock, and
@@ -805,8 +805,9 @@ clock-to-output, which would hide hold at the top.
 Final figures
 -------------
 
-These are the figures of the database that is handed over, the ECO stage of
-the closure pass (flow commit 0fc8649), from the whole sign-off run on it.
+These are the figures of the database that is handed over, the second ECO
+round (flow commit 8f73c86), from the release run: the whole sign-off of
+``make signoff`` from a clean checkout at commit 8f73c86.
 
 .. list-table::
    :header-rows: 1
@@ -815,21 +816,20 @@ the closure pass (flow commit 0fc8649), from the whole sign-off run on it.
      - final database
      - limit
    * - setup WNS in every mode at SS, TT and FF
-     - +2.5 ps at SS
+     - +10.6 ps at SS
      - 0
    * - hold WNS at SS, TT and FF
-     - -1.4 ps at SS on one endpoint (header buffer read data to a window
-       flop), met at TT and FF
+     - +9.9 ps at SS, +15.5 at TT, +7.5 at FF
      - 0
-   * - port register skew at SS
-     - 68.6 ps on one scan chain head, the other 573 within
+   * - port register skew, ``clk``
+     - 44.1 ps at SS, the worst of 574
      - 53.3 ps
    * - slew at SS, TT and FF
-     - 115, 81 and 87 pins over 320 ps, worst 388.5 ps
-     - none over
+     - none over; worst 285.6, 265.8 and 263.4 ps
+     - 320 ps
    * - clock slew at TT
-     - no clock pin over 60 ps
-     - none over
+     - 46.7 ps worst
+     - 60 ps
    * - static IR drop at the peak load, VDD and VSS
      - 1.242% and 1.220%
      - 2.4%
@@ -840,14 +840,16 @@ the closure pass (flow commit 0fc8649), from the whole sign-off run on it.
      - 54.57 mW, of which 37.19 mW in the macros (estimate)
      -
    * - placed standard cells
-     - 63,047
+     - 63,167
      -
 
 Known limits of this release
 ----------------------------
 
-* The block is not signed off. One hold endpoint at SS, one port
-  register's skew and 115 slew pins at SS miss as listed above.
+* The block is signed off by the project's sign-off (SIGNOFF PASS in the
+  release run, under the release bars too). The placed-cell count is 26.3%
+  over the specification's estimate of 50,000, which the plan corrects; it
+  changes nothing at the block's boundary.
 * The SRAM macros have typical timing only, derated by 10%, and their power
   figures are estimates. The kit's macro views are not characterized
   silicon.

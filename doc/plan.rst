@@ -337,7 +337,7 @@ flops and 37,789 logic cells, because the window byte selects and the
 eight-entry extractor FIFOs are larger than the estimate assumed (first
 synthesis record). The clock tree, hold repair and electrical and timing
 repair then add about a quarter. Counted by kind on the final database
-(``make check-size SCAN_STAGE=final``, flow 0fc8649):
+(``make check-size SCAN_STAGE=final`` in the release run, flow 8f73c86):
 
 .. list-table::
    :header-rows: 1
@@ -353,15 +353,15 @@ repair then add about a quarter. Counted by kind on the final database
    * - clock buffers
      - 2,401
    * - hold buffers
-     - 3,631
+     - 3,643
    * - repair and port buffers
-     - 6,250
+     - 6,358
    * - placed standard cells
-     - 63,047
+     - 63,167
    * - taps (apart)
      - 4,655
    * - fill (apart)
-     - 366,178
+     - 365,719
 
 Synthesis also gives 28 tie cells, which the scan stage frees when it
 connects the ``scan_out`` ports, and 4,066 buffers, which the floorplan stage
@@ -507,8 +507,11 @@ that rests on them is an estimate as well.
 Static IR results
 ~~~~~~~~~~~~~~~~~
 
-These results come from the whole sign-off run on the final database, the
-ECO stage of the closure pass (flow commit 0fc8649). The run loads every
+These results come from the whole sign-off run on the first ECO round's
+database (closure pass, flow commit 0fc8649). The second ECO round, which
+gives the final database, adds 120 buffers and moves no grid shape; the
+release run's sign-off on it reads 1.242% on VDD and 1.220% on VSS, and
+the maps and the split below were not drawn again. The run loads every
 cell with its power at the workload and every macro with the load of the
 table above, 54.6 mW in all at SS, and feeds each rail only at its six
 landing areas.
@@ -582,8 +585,8 @@ standard cells see about half that drop.
 .. figure:: images/ir_VDD.png
    :width: 480
 
-   VDD drop at the peak load, from the whole sign-off run on the final
-   database (ECO stage, flow commit 0fc8649). Each square
+   VDD drop at the peak load, from the whole sign-off run on the first ECO
+   round's database (closure pass, flow commit 0fc8649). Each square
    is the worst pin drop within 1 um, on a scale from 0 mV (dark) to 8 mV
    (yellow) with a tick every 1 mV. Macro pins are the squares with a black
    edge, the white outlines are the VDD landing areas, and grey has no cell
@@ -603,8 +606,8 @@ database, with the loads and layer resistances that the run's own script
 records, and writes it as SPICE. ``scripts/ir_results.py`` solves it and
 finds the drop at M8 and at M5 above every pin, as the early IR run does on
 the floorplan. The solved drop agrees with the run's own at all 433,045 pins
-within 0.7 uV (433,892 pins on the final database), so the split is that
-of the signed-off network.
+within 0.7 uV (433,892 pins on the first ECO round's database), so the
+split is that of the network that the sign-off run solved.
 
 .. list-table::
    :header-rows: 1

@@ -141,3 +141,26 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - routing, lvs and drc pass
      - 9,910 cells, 63,047 placed
      - closure pass
+   * - second ECO round, run A (without the buffer beside weak drivers),
+       whole sign-off, not recorded
+     - 8f73c86 without that rule
+     - second ECO round; sign-off FAIL on the stale hold and port skew
+       pending rows, OPEN on one slew pin (329.1 ps at SS)
+     - +10.2
+     - 0
+     - +7.5 at FF
+     -
+     - 0 router markers; routing, lvs and drc pass
+     - 9,920 cells, 63,141 placed
+     - second ECO round
+   * - release run: ``make signoff SIGNOFF_ARGS="--record --release"`` from
+       a clean checkout
+     - 8f73c86
+     - final database (second ECO round) and GDS; SIGNOFF PASS, and SIGNOFF PASS under the release bars; own checks pass but for the size count
+     - +10.6
+     - 0
+     - +7.5 at FF
+     - 0 at global route
+     - 0 router markers; routing, lvs and drc pass
+     - 9,923 cells, 63,167 placed
+     - release run; second ECO round
