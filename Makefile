@@ -51,6 +51,7 @@ define stage
 endef
 
 .PHONY: all synth core-size floorplan pdn place-global place cts route finish extract eco signoff views \
+        eco1 eco1-src eco1-copy eco1-stages \
         early-ir ci-flow ci-checks check-floorplan check-floorplan-bad clean-stamps
 
 all: place
@@ -100,19 +101,48 @@ eco: extract
 	$(call stage,8_gds,$(BUILD)/8_eco.gds,$(BUILD)/8_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/8_eco.def,$(BUILD)/8_eco.gds))
 	$(call stage,8_image,$(BUILD)/final_eco.png,$(BUILD)/8_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/8_eco.def $(BUILD)/final_eco.png $(IMAGE_LEFS))
 
-# Hand-off views of the final database, each kind in an openroad session of
+# Release 1.1: a functional ECO on the released database. The patch in
+# eco/ applies to a copy of the RTL, testbench and cases; the copy is
+# synthesized as the release was, and its changed cones are built into the
+# released database. These stages run in a make of their own, with BUILD
+# set to the ECO's folder and RELEASED to the release's.
+ECO1       ?= build/$(DESIGN)_eco1
+ECO1_PATCH := eco/prs_eco1.patch
+RELEASED   ?= build/$(DESIGN)
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+              $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib)
+ECO1_COPIED = design.json $(DESIGN_SOURCES) $(wildcard tb/*.sv tb/*.svh tests/cases/* model/*.py)
+
+eco1-src:
+	@$(MAKE) --no-print-directory eco1-copy BUILD=$(ECO1)
+
+eco1: eco eco1-src
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1)/src/design.json
+	@$(MAKE) --no-print-directory eco1-stages BUILD=$(ECO1) RELEASED=$(BUILD)
+
+eco1-copy:
+	$(call stage,eco1_src,$(BUILD)/src/design.json,$(ECO1_COPIED) $(ECO1_PATCH) scripts/eco_copy.py,$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --out $(BUILD)/src)
+
+eco1-stages:
+	$(call stage,eco1_patch,$(BUILD)/eco1_patch.tcl,$(RELEASED)/1_synth.v $(BUILD)/1_synth.v $(RELEASED)/8_eco.odb flow/list_instances.tcl scripts/eco_cones.py,INSTANCES_DB=$(RELEASED)/8_eco.odb INSTANCES_TXT=$(BUILD)/instances.txt $(RUN_TCL) flow/list_instances.tcl && $(PYTHON) scripts/eco_cones.py --old $(RELEASED)/1_synth.v --new $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY) --instances $(BUILD)/instances.txt --patch $(BUILD)/eco1_patch.tcl)
+	$(call stage,9_eco,$(BUILD)/9_eco.odb $(BUILD)/9_eco.def $(BUILD)/9_eco.v,$(RELEASED)/8_eco.odb $(RELEASED)/8_eco.spef $(BUILD)/eco1_patch.tcl flow/eco_patch.tcl flow/eco_finish.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),ECO_START=$(RELEASED)/8_eco.odb ECO_SPEF=$(RELEASED)/8_eco.spef ECO_PATCH=$(BUILD)/eco1_patch.tcl $(RUN_TCL) flow/eco_patch.tcl)
+	$(call stage,9_spef,$(BUILD)/9_eco.spef,$(BUILD)/9_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=9_eco $(RUN_TCL) flow/extract.tcl)
+	$(call stage,9_gds,$(BUILD)/9_eco.gds,$(BUILD)/9_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/9_eco.def,$(BUILD)/9_eco.gds))
+	$(call stage,9_image,$(BUILD)/final_eco1.png,$(BUILD)/9_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/9_eco.def $(BUILD)/final_eco1.png $(IMAGE_LEFS))
+
+# Hand-off views of the ECO's database, each kind in an openroad session of
 # its own: the abstract and netlists, Liberty for one corner a session, and
 # each mode's SDC as written out on this database. The SPEF serves every
 # corner, because the kit has one extraction rule set.
-VIEWS    := $(BUILD)/views
-FINAL    := $(BUILD)/$(FINAL_STAGE)
+VIEWS    := $(ECO1)/views
+FINAL    := $(ECO1)/9_eco
 MODE_SDC := $(SDC) constraints/prs_func.sdc constraints/prs_shift.sdc constraints/prs_capture.sdc
 
 # $(call view_lib,CORNER) and $(call view_sdc,MODE)
 view_lib = $(call stage,views_lib_$(1),$(VIEWS)/prs_$(1).lib,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),VIEW_STEP=liberty VIEW_CORNER=$(1) $(RUN_TCL) flow/views.tcl)
 view_sdc = $(call stage,views_sdc_$(1),$(VIEWS)/prs_$(1).sdc,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),VIEW_STEP=sdc VIEW_MODE=$(1) $(RUN_TCL) flow/views.tcl)
 
-views: eco
+views: eco1
 	$(call stage,views_physical,$(VIEWS)/prs.lef $(VIEWS)/prs.v $(VIEWS)/prs_physical.v,$(FINAL).odb flow/views.tcl $(SETTINGS),VIEW_STEP=physical $(RUN_TCL) flow/views.tcl)
 	$(call view_lib,ss)
 	$(call view_lib,tt)
@@ -124,7 +154,7 @@ views: eco
 	@mkdir -p $(VIEWS)/constraints $(VIEWS)/grid
 	cp $(FINAL).gds $(VIEWS)/prs.gds
 	cp $(FINAL).spef $(VIEWS)/prs.spef
-	cp $(BUILD)/scan_chains.json $(VIEWS)/
+	cp $(RELEASED)/scan_chains.json $(VIEWS)/
 	cp $(MODE_SDC) $(VIEWS)/constraints/
 	cp --parents flow/pdn.tcl flow/prs/pdn.tcl $(VIEWS)/grid/
 
@@ -147,19 +177,29 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_L
 	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(2) \
 	  -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 
-# Everything from a clean checkout to GDS, then sign-off and the project's
-# own checks side by side, the checks' output after sign-off's. Both run to
-# the end, every own check too (make -k), and the target fails if either
-# failed.
+# Everything from a clean checkout to GDS, release 1.0 and its ECO, then
+# both sign-offs and the project's own checks on both databases, side by
+# side. The checks' output follows sign-off's. Everything runs to the end
+# (make -k for the own checks), and the target fails if anything failed.
 SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
+SIGNOFF_ECO1_OUT ?= build/signoff/$(DESIGN)_eco1
 SIGNOFF_ARGS ?=
+ECO1_CHECKS = FINAL_DB=$(ECO1)/9_eco SCAN_CHAINS=$(RELEASED)/scan_chains.json \
+              SIZE_FLOORPLAN_DB=$(RELEASED)/2_floorplan.odb RESET_X_DESIGN=$(ECO1)/src/design.json \
+              CHECKS=build/checks_eco1
 
-signoff: eco
+signoff: eco1 views
 	@mkdir -p $(LOGS); status=0; \
-	$(MAKE) -k checks SCAN_STAGE=final > $(LOGS)/checks_final.log 2>&1 & checks=$$!; \
+	$(MAKE) -k checks-database SCAN_STAGE=final > $(LOGS)/checks_final.log 2>&1 & checks=$$!; \
+	$(MAKE) -k checks SCAN_STAGE=final $(ECO1_CHECKS) > $(LOGS)/checks_eco1.log 2>&1 & checks_eco1=$$!; \
+	signoff run signoff/prs_eco1.toml --out $(SIGNOFF_ECO1_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
 	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	wait $$checks || { status=1; echo "own checks: FAILED"; }; \
-	echo "own checks, from $(LOGS)/checks_final.log:"; cat $(LOGS)/checks_final.log; \
+	wait $$eco1 || status=1; \
+	echo "sign-off of the ECO, from $(LOGS)/signoff_eco1.log:"; cat $(LOGS)/signoff_eco1.log; \
+	wait $$checks || { status=1; echo "own checks of release 1.0: FAILED"; }; \
+	wait $$checks_eco1 || { status=1; echo "own checks of the ECO: FAILED"; }; \
+	echo "own checks of release 1.0, from $(LOGS)/checks_final.log:"; cat $(LOGS)/checks_final.log; \
+	echo "own checks of the ECO, from $(LOGS)/checks_eco1.log:"; cat $(LOGS)/checks_eco1.log; \
 	exit $$status
 
 # Static IR on the floorplan's grid, fed only at the bump landing areas, with

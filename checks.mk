@@ -5,11 +5,13 @@ PYTHON  ?= python3
 RUN_TCL ?= openroad -no_init -exit
 BUILD   ?= build/prs
 FINAL_STAGE ?= 8_eco
+FINAL_DB    ?= $(BUILD)/$(FINAL_STAGE)
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
+.PHONY: checks checks-database checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
         check-size check-size-bad check-macro-hold check-macro-hold-bad check-views check-views-bad
 
-checks: check-scan check-reset-x check-size check-macro-hold check-views
+checks: checks-database check-views
+checks-database: check-scan check-reset-x check-size check-macro-hold
 checks-bad: check-scan-bad check-reset-x-bad check-size-bad check-macro-hold-bad check-views-bad
 
 # $(call reject,CHECK,CASES,COMMAND) passes when COMMAND fails on every case
@@ -33,7 +35,7 @@ endef
 # Scan shift through every chain, on the netlist of the placed database or,
 # with SCAN_STAGE=final, of the final one. SCAN_NETLIST takes a netlist as it is.
 SCAN_STAGE   ?= place
-SCAN_DB      ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(FINAL_STAGE).odb,$(BUILD)/4_place.odb)
+SCAN_DB      ?= $(if $(filter final,$(SCAN_STAGE)),$(FINAL_DB).odb,$(BUILD)/4_place.odb)
 SCAN_NETLIST ?=
 SCAN_CHAINS  ?= $(BUILD)/scan_chains.json
 SCAN_SIM     ?= icarus
@@ -49,8 +51,10 @@ check-scan-bad:
 	  --simulator $(SCAN_SIM) --work $(CHECKS)/scan_$$(basename $$case .json) --case $$case)
 
 # Four-state reset simulation of the RTL
+RESET_X_DESIGN ?= design.json
+
 check-reset-x:
-	$(PYTHON) scripts/check_reset_x.py --work $(CHECKS)/reset_x
+	$(PYTHON) scripts/check_reset_x.py --design $(RESET_X_DESIGN) --work $(CHECKS)/reset_x
 
 check-reset-x-bad:
 	$(call reject,check-reset-x,$(wildcard tests/cases/reset_x_bad_*.json),\
@@ -58,7 +62,7 @@ check-reset-x-bad:
 
 # Placed cell count, floorplan utilization and SLVT share
 SIZE_FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
-SIZE_PLACED_DB    ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(FINAL_STAGE).odb,$(BUILD)/4_place.odb)
+SIZE_PLACED_DB    ?= $(if $(filter final,$(SCAN_STAGE)),$(FINAL_DB).odb,$(BUILD)/4_place.odb)
 
 check-size:
 	@mkdir -p $(CHECKS)
@@ -77,8 +81,8 @@ check-size-bad:
 
 # Hold at the macro inputs at FF once the clock tree is built, or with
 # SCAN_STAGE=final on the final database and its extracted parasitics
-HOLD_DB   ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(FINAL_STAGE).odb,$(BUILD)/5_1_cts.odb)
-HOLD_SPEF ?= $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(FINAL_STAGE).spef)
+HOLD_DB   ?= $(if $(filter final,$(SCAN_STAGE)),$(FINAL_DB).odb,$(BUILD)/5_1_cts.odb)
+HOLD_SPEF ?= $(if $(filter final,$(SCAN_STAGE)),$(FINAL_DB).spef)
 
 check-macro-hold:
 	$(PYTHON) scripts/check_macro_hold.py --db $(HOLD_DB) $(if $(HOLD_SPEF),--spef $(HOLD_SPEF)) --work $(CHECKS)

@@ -400,8 +400,9 @@ AHB-Lite registers
 
 The slave decodes ``haddr[11:0]``. Only word transfers (``hsize`` = 2) to the
 addresses below are legal. Any other transfer gets an ERROR response and has
-no effect. Every read and every write to DATA_LO or DATA_HI completes with one
-wait state.
+no effect. Every read completes with one wait state. A write to DATA_LO or
+DATA_HI completes with one wait state while no command handshake is open,
+and otherwise waits for it as described under DATA writes below.
 
 .. list-table::
    :header-rows: 1
@@ -494,6 +495,51 @@ Command errors
   one cut by a core reset leaves the tables partly cleared, and software
   repeats it.
 
+DATA writes
+  The core copies DATA_HI and DATA_LO on the ``clk`` edge that takes a
+  command's request, so the two registers must not change while a request
+  is on its way. A write to DATA_LO or DATA_HI therefore holds the bus with
+  wait states while the command handshake is open, that is while the request
+  is high or the synchronized acknowledge has not yet fallen, and takes
+  effect in the cycle in which it completes. At the specification's clocks
+  the handshake closes 7 to 10 ns after a command's OKAY or ERROR, so a DATA
+  write right after a command takes up to five wait states. Reads never wait for the handshake. Release 1.0
+  completed every DATA write with one wait state, and relied on the core
+  copying the data within 5.3 ns, which held only while the ``clk`` period
+  stayed below about 1.2 ns.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - DATA write
+       - outcome
+     * - with no command open
+       - one wait state, OKAY
+     * - right after a command's OKAY or ERROR
+       - waits until the acknowledge has fallen back, then OKAY
+     * - while a command from before a fabric reset is still crossing,
+         including in the first cycle after ``hresetn`` is released
+       - waits until the core has taken the command with the data written
+         before it and the handshake has closed, then OKAY. The command is
+         carried out with the old data and the write's value is held for the
+         next command.
+     * - during a core reset alone (``rst_n`` low, ``clk`` running)
+       - the core drops its acknowledge and core ready, the request falls
+         with the synchronized core ready, and the write completes within a
+         few cycles of each clock. A command cut this way gets ERROR.
+     * - after a core reset alone, or with the core in reset throughout
+       - one wait state, OKAY, since the request and the acknowledge are low
+     * - with ``clk`` stopped while a handshake is open
+       - wait states for as long as ``clk`` stays stopped, exactly as a CMD
+         write does. The bus resumes when ``clk`` runs again. ``hresetn``
+         returns the slave to idle, and a DATA write cut by it may or may
+         not have taken effect.
+
+  The request and acknowledge flops are reset only through the core, so the
+  handshake is known closed only once ``clk`` has run with ``rst_n`` low.
+  Until then a DATA or CMD write can wait, so software resets the core, with
+  ``clk`` running, before its first DATA or CMD write.
+
 Status
   STATUS follows the core through synchronizers and can lag it by a few
   cycles of ``hclk``. BIST done reads 0 from the OKAY of a BIST_START until
@@ -525,6 +571,9 @@ Where requests meet
        the whole new one.
    * - two commands
      - cannot meet. A command holds the bus until it is done.
+   * - DATA write and a command crossing to the core (after ``hresetn``)
+     - the write waits until the core has taken the command and the
+       handshake has closed. The command uses the data written before it.
    * - START_WRITE and a slice starting
      - the slice whose ``in_start`` beat is taken in the same cycle as the
        write may see either value. Later slices see the new value.
@@ -574,8 +623,8 @@ beat taken at e0 or e1 belongs to a packet in flight and is discarded.
   high with OKAY (the pin register and the output register each take one
   edge). The command request and the held command registers are not reset.
   A command whose request was raised before the reset is carried out exactly
-  once in the core, and a CMD write after the reset waits until that
-  handshake has finished. The core never sees a command that was not written,
+  once in the core with the data written before it, and a CMD, DATA_LO or
+  DATA_HI write after the reset waits until that handshake has finished. The core never sees a command that was not written,
   and its traffic goes on unchanged. A master released on the same edge as
   the slave has its first transfer taken: that is the address phase sampled
   at the first edge after the one at which ``hresetn`` is sampled high.

@@ -1,0 +1,316 @@
+#!/usr/bin/env python3
+"""Functional ECO patch: the logic cones that differ between two synthesized netlists.
+
+We compare the netlist of the released RTL with that of the patched RTL,
+both flat and from the same synthesis script. Synthesis restructures the
+logic throughout, so cones are compared by function, not by structure:
+both netlists are simulated on the same random values at the registers,
+clock gates, macros and ports, and each net's values form its signature.
+An endpoint (a register, clock gate or macro input pin, or an output
+port) whose signature changed takes a new driver. The new gates are those
+of the patched cone whose function the released netlist lacks; any other
+net that they read is an existing one, found by the instance and pin that
+drives it in the released netlist and in the database. Equality of random
+signatures is no proof: sign-off's equivalence check proves the patched
+database against the patched netlist.
+
+The patch is written as Tcl lists for flow/eco_patch.tcl.
+"""
+import argparse
+import random
+import gzip
+import hashlib
+import json
+import re
+import sys
+from pathlib import Path
+
+LEAF_PATTERNS = ("DFF", "SDF", "ICG", "DHL", "DLL", "TIEHI", "TIELO", "fakeram")
+
+
+def is_leaf(master):
+    return any(pattern in master for pattern in LEAF_PATTERNS)
+
+
+def read_directions(libraries):
+    """Output pins of every cell in the given Liberty files, and their functions."""
+    outputs = {}
+    for path in libraries:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        for cell_match in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)", text):
+            cell = cell_match.group(1)
+            start = cell_match.end()
+            following = re.search(r"\bcell\s*\(", text[start:])
+            body = text[start:start + following.start()] if following else text[start:]
+            pins = outputs.setdefault(cell, set())
+            for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{([^{}]*)", body):
+                if re.search(r"direction\s*:\s*\"?output", pin.group(3)):
+                    pins.add(pin.group(2))
+                    function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin.group(3))
+                    if function:
+                        FUNCTIONS[(cell, pin.group(2))] = function.group(1)
+    return outputs
+
+
+FUNCTIONS = {}
+WIDTH = 1 << 14
+ALL = (1 << WIDTH) - 1
+
+
+def evaluate(function, values):
+    """A Liberty function over bit-parallel integers."""
+    expression = function.replace("!", " ~ ").replace("*", " & ").replace("+", " | ")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"values['{m.group(1)}']", expression)
+    expression = expression.replace("^", " ^ ")
+    if expression.strip() in ("0", "1"):
+        return ALL if expression.strip() == "1" else 0
+    return eval(expression) & ALL
+
+
+def clean(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        parts = name[1:].split()
+        return parts[0] + ("".join(parts[1:]) if len(parts) > 1 else "")
+    return name.replace(" ", "")
+
+
+def split_bits(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        inner = expression[1:-1]
+        return [clean(bit) for bit in split_top(inner)]
+    return [clean(expression)] if expression else []
+
+
+def split_top(text):
+    parts, depth, current = [], 0, ""
+    for char in text:
+        if char == "," and depth == 0:
+            parts.append(current)
+            current = ""
+            continue
+        depth += char == "{"
+        depth -= char == "}"
+        current += char
+    if current.strip():
+        parts.append(current)
+    return parts
+
+
+def read_netlist(path, outputs):
+    """Cells as {name: (master, {pin: [nets]})}, plus port directions."""
+    text = Path(path).read_text()
+    body = text[text.index(");", text.index("module ")) + 2:text.rindex("endmodule")]
+    ports = {"input": set(), "output": set()}
+    cells = {}
+    for statement in re.split(r";\s*\n", body):
+        statement = statement.strip()
+        if not statement:
+            continue
+        declaration = re.match(r"(input|output|wire|inout)\s+(\[(\d+):(\d+)\]\s+)?(.+)$", statement, re.S)
+        if declaration:
+            kind = declaration.group(1)
+            name = clean(declaration.group(5))
+            if kind in ports:
+                if declaration.group(2):
+                    high, low = int(declaration.group(3)), int(declaration.group(4))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        ports[kind].add(f"{name}[{bit}]")
+                else:
+                    ports[kind].add(name)
+            continue
+        if statement.startswith("assign"):
+            sys.exit(f"eco_cones: assign statements are not expected: {statement[:80]}")
+        instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not instance:
+            sys.exit(f"eco_cones: unparsed statement: {statement[:80]}")
+        master, name, connections = instance.group(1), clean(instance.group(2)), instance.group(3)
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
+            pins[pin.group(1)] = split_bits(pin.group(2))
+        if master not in outputs:
+            sys.exit(f"eco_cones: no Liberty cell {master}")
+        cells[name] = (master, pins)
+    return cells, ports
+
+
+def build_graph(cells, ports, outputs):
+    driver = {}
+    for name, (master, pins) in cells.items():
+        for pin, nets in pins.items():
+            if pin in outputs[master]:
+                width = len(nets)
+                for index, net in enumerate(nets):
+                    pin_bit = pin if width == 1 else f"{pin}[{width - 1 - index}]"
+                    driver[net] = (name, pin_bit)
+    for port in ports["input"]:
+        driver[port] = ("PORT", port)
+    return driver
+
+
+def signatures(cells, driver, outputs, seed):
+    """Random-simulation signature of every net, keyed by the leaves' names."""
+    memo = {}
+
+    def leaf_value(key):
+        return random.Random(f"{seed}:{key}").getrandbits(WIDTH)
+
+    def signature(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = driver.get(current)
+            if source is None:
+                sys.exit(f"eco_cones: net {current} has no driver")
+            name, pin = source
+            if name == "PORT":
+                memo[current] = leaf_value("port:" + pin)
+                stack.pop()
+                continue
+            master, pins = cells[name]
+            if master.startswith(("TIEHI", "TIELO")):
+                memo[current] = ALL if master.startswith("TIEHI") else 0
+                stack.pop()
+                continue
+            if is_leaf(master):
+                memo[current] = leaf_value(f"{name}/{pin}")
+                stack.pop()
+                continue
+            inputs = {p: nets[0] for p, nets in pins.items() if p not in outputs[master]}
+            waiting = [n for n in inputs.values() if n not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            function = FUNCTIONS.get((master, pin))
+            if function is None:
+                sys.exit(f"eco_cones: no function for {master}/{pin}")
+            memo[current] = evaluate(function, {p: memo[n] for p, n in inputs.items()})
+            stack.pop()
+        return memo[net]
+
+    return signature
+
+
+def endpoints(cells, ports, outputs):
+    points = {}
+    for name, (master, pins) in cells.items():
+        if not is_leaf(master) or master.startswith(("TIEHI", "TIELO")):
+            continue
+        for pin, nets in pins.items():
+            if pin in outputs[master]:
+                continue
+            width = len(nets)
+            for index, net in enumerate(nets):
+                pin_bit = pin if width == 1 else f"{pin}[{width - 1 - index}]"
+                points[(name, pin_bit)] = net
+    for port in ports["output"]:
+        points[("PORT", port)] = port
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--old", required=True, help="netlist of the released RTL")
+    parser.add_argument("--new", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--patch", required=True, help="Tcl patch to write")
+    parser.add_argument("--instances", required=True, help="instance names of the database, one a line")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    outputs = read_directions(arguments.liberty)
+    old_cells, old_ports = read_netlist(arguments.old, outputs)
+    new_cells, new_ports = read_netlist(arguments.new, outputs)
+    if old_ports != new_ports:
+        sys.exit("eco_cones: the ports differ, which a functional ECO cannot change")
+    old_driver = build_graph(old_cells, old_ports, outputs)
+    new_driver = build_graph(new_cells, new_ports, outputs)
+    old_signature = signatures(old_cells, old_driver, outputs, arguments.seed)
+    new_signature = signatures(new_cells, new_driver, outputs, arguments.seed)
+
+    # Registers and other leaves must match one to one
+    old_leaves = {n for n, (m, _) in old_cells.items() if is_leaf(m) and not m.startswith("TIE")}
+    new_leaves = {n for n, (m, _) in new_cells.items() if is_leaf(m) and not m.startswith("TIE")}
+    if old_leaves != new_leaves:
+        added = sorted(new_leaves - old_leaves)[:5]
+        removed = sorted(old_leaves - new_leaves)[:5]
+        sys.exit(f"eco_cones: registers differ (added {added}, removed {removed})")
+
+    # Old nets by signature, each with the instance and pin that drives it
+    # in the database too
+    database = set(Path(arguments.instances).read_text().split("\n"))
+    existing = {}
+    for net, source in sorted(old_driver.items()):
+        if source[0] == "PORT" or source[0] in database:
+            existing.setdefault(old_signature(net), source)
+
+    old_points = endpoints(old_cells, old_ports, outputs)
+    new_points = endpoints(new_cells, new_ports, outputs)
+    changed = sorted(point for point, net in new_points.items()
+                     if new_signature(net) != old_signature(old_points[point]))
+
+    # New gates: the patched cones down to nets that already exist
+    gates = {}
+    references = {}
+
+    def reference(net):
+        found = existing.get(new_signature(net))
+        if found is not None:
+            return {"driver": list(found)}
+        source = new_driver.get(net)
+        if source is None or source[0] == "PORT":
+            sys.exit(f"eco_cones: net {net} has no existing equivalent and no gate")
+        name, _ = source
+        if name not in gates:
+            master, pins = new_cells[name]
+            gates[name] = None
+            connections = {}
+            for pin, nets in sorted(pins.items()):
+                if pin in outputs[master]:
+                    connections[pin] = {"new": nets[0]}
+                else:
+                    connections[pin] = reference(nets[0])
+            gates[name] = {"master": master, "pins": connections}
+        return {"new": net}
+
+    sys.setrecursionlimit(100000)
+    patch_points = []
+    for instance, pin in changed:
+        net = new_points[(instance, pin)]
+        patch_points.append({"instance": instance, "pin": pin, "net": reference(net)})
+
+    def tcl(reference):
+        kind, value = next(iter(reference.items()))
+        if kind == "new":
+            return "{new {" + value + "}}"
+        return "{driver {{" + value[0] + "} " + value[1] + "}}"
+
+    lines = [f"# Written by scripts/eco_cones.py from {arguments.old} and {arguments.new}",
+             f"# {len(changed)} endpoints changed, {len(gates)} new gates", "",
+             "set eco_endpoints {"]
+    for point in patch_points:
+        lines.append(f"  {{{{{point['instance']}}} {point['pin']} {tcl(point['net'])}}}")
+    lines += ["}", "", "set eco_gates {"]
+    for name, gate in sorted(gates.items()):
+        pins = " ".join(f"{pin} {tcl(ref)}" for pin, ref in gate["pins"].items())
+        lines.append(f"  {{{{{name}}} {gate['master']} {{{pins}}}}}")
+    lines += ["}", ""]
+    text = "\n".join(lines)
+    if text.count("{") != text.count("}"):
+        sys.exit("eco_cones: a name holds a brace, which the Tcl patch cannot quote")
+    Path(arguments.patch).write_text(text)
+    print(f"eco_cones: {len(changed)} endpoints changed, {len(gates)} new gates")
+    for point in patch_points:
+        print(f"  endpoint {point['instance']}/{point['pin']} <- {json.dumps(point['net'])}")
+    for name, gate in sorted(gates.items()):
+        print(f"  gate {name} {gate['master']} {json.dumps(gate['pins'])}")
+
+
+if __name__ == "__main__":
+    main()

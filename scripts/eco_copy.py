@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Copy the released RTL, testbench and cases, and apply an ECO patch to the copy.
+
+The copy's design.json names the copied files from the project's root, as
+sign-off reads them, and the testbench reads the copied cases through the
+define PRS_CASES.
+"""
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--patch", required=True, help="patch for patch -p1, from the project's root")
+    parser.add_argument("--out", required=True, help="folder of the copy, emptied first")
+    arguments = parser.parse_args()
+
+    design = json.loads(Path(arguments.design).read_text())
+    bench = design["bench"]
+    out = Path(arguments.out)
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+
+    files = design["files"] + bench["files"]
+    folders = bench["data"]
+    for name in files:
+        target = out / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(name, target)
+    for name in folders:
+        shutil.copytree(name, out / name)
+    shutil.copytree("model", out / "model")
+
+    result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(out), "-i",
+                             str(Path(arguments.patch).resolve())], capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0:
+        print(result.stderr, end="")
+        sys.exit(f"eco_copy: {arguments.patch} does not apply")
+    rejects = list(out.rglob("*.rej"))
+    if rejects:
+        sys.exit(f"eco_copy: rejected hunks in {rejects[0]}")
+
+    prefix = out.as_posix().rstrip("/") + "/"
+    design["files"] = [prefix + name for name in design["files"]]
+    bench["files"] = [prefix + name for name in bench["files"]]
+    bench["data"] = [prefix + name for name in folders]
+    defines = bench.get("defines") or {}
+    defines["PRS_CASES"] = f'"{prefix}tests/cases/"'
+    bench["defines"] = defines
+    (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    print(f"eco_copy: {len(files)} files and {len(folders)} case folders in {out}, patch applied")
+
+
+if __name__ == "__main__":
+    main()
