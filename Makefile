@@ -51,7 +51,7 @@ define stage
 endef
 
 .PHONY: all synth core-size floorplan pdn place-global place cts route finish extract eco signoff views \
-        eco1 eco1-src eco1-copy eco1-stages \
+        eco1 eco1-src eco1-copy eco1-stages eco1-test-release \
         early-ir ci-flow ci-checks check-floorplan check-floorplan-bad clean-stamps
 
 all: place
@@ -119,6 +119,14 @@ eco1-src:
 eco1: eco eco1-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1)/src/design.json
 	@$(MAKE) --no-print-directory eco1-stages BUILD=$(ECO1) RELEASED=$(BUILD)
+
+# The patched testbench on the released RTL: its new case must fail there.
+eco1-test-release: eco1-src
+	$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --out $(ECO1)/src_release_rtl --release-rtl
+	-signoff run signoff/prs_eco1.toml -D source=$(ECO1)/src_release_rtl --only design,bench \
+	  --out build/signoff/$(DESIGN)_eco1_release_rtl
+	$(PYTHON) scripts/eco_test_release.py --report build/signoff/$(DESIGN)_eco1_release_rtl/report.json \
+	  --fails run/test=fabric_reset
 
 eco1-copy:
 	$(call stage,eco1_src,$(BUILD)/src/design.json,$(ECO1_COPIED) $(ECO1_PATCH) scripts/eco_copy.py,$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --out $(BUILD)/src)

@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases
-through it. A second review of the plan added cases C1 to C5, and the first
-implementation added F1 to F5. Each row gives the failing case, its
+through it. A second review of the plan added cases C1 to C5, the first
+implementation added F1 to F5, and release 1.1 added E1 and the rows of its
+own review, which worked the patched command interface through the cases
+listed under Release 1.1 below. Each row gives the failing case, its
 severity, the fix now in the design, and the testbench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -211,3 +213,16 @@ or flow run that covers it.
        needs no extra cycle (34 flops in all).
      - ``bist``, ``bad_bist``, gate simulation of both netlists, sign-off
        timing
+   * - E1
+     - Release 1.0: a command crosses to ``clk``, ``hresetn`` alone cuts the
+       bus under it, and a DATA_LO write in the first cycle after the reset
+       lands before the core has copied the held data. With ``clk`` at 8 ns
+       the core copies 0x5A5A0000 into the VXLAN bank entry in place of the
+       command's data, and the entry's frames parse as errors.
+     - serious
+     - A DATA_LO or DATA_HI write waits while the request or the
+       synchronized acknowledge is high, and writes its register only once
+       both are low (release 1.1, a functional ECO).
+     - ``fabric_reset`` (fails on the release 1.0 RTL,
+       ``make eco1-test-release``), gate simulation of both netlists of
+       release 1.1

@@ -501,9 +501,10 @@ DATA writes
   is on its way. A write to DATA_LO or DATA_HI therefore holds the bus with
   wait states while the command handshake is open, that is while the request
   is high or the synchronized acknowledge has not yet fallen, and takes
-  effect in the cycle in which it completes. At the specification's clocks
-  the handshake closes 7 to 10 ns after a command's OKAY or ERROR, so a DATA
-  write right after a command takes up to five wait states. Reads never wait for the handshake. Release 1.0
+  effect in the cycle in which it completes. The handshake closes a few
+  cycles of each clock after a command's OKAY or ERROR, so a DATA write right
+  after a command takes a few more wait states (two in the testbench at the
+  specification's clocks, and 28 with ``clk`` at 8 ns). Reads never wait for the handshake. Release 1.0
   completed every DATA write with one wait state, and relied on the core
   copying the data within 5.3 ns, which held only while the ``clk`` period
   stayed below about 1.2 ns.

@@ -157,8 +157,10 @@ foreach line $swept {
   puts "$eco_name: swept $line"
 }
 
-# Each new cell starts at the mean place of the start cells that it
-# connects to, and a cell with none at that of its new neighbours.
+# Each new cell starts at the mean place of the cells that drive its
+# inputs and of those that its output drives, where those are start cells
+# or new cells already placed. Other loads of a driver are left out, since
+# a wide net such as the reset would pull the cell to its middle.
 proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -177,6 +179,8 @@ for {set pass 0} {$pass < 4 && [dict size $placed] < [llength $new_insts]} {incr
         set neighbour [$other getInst]
         set neighbour_name [$neighbour getName]
         if {$neighbour_name eq [$inst getName]} continue
+        if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+        if {[$iterm isOutputSignal] && ![$other isInputSignal]} continue
         if {[dict exists $eco_before $neighbour_name] || [dict exists $placed $neighbour_name]} {
           lassign [cell_centre $neighbour] x y
           lappend xs $x

@@ -57,16 +57,19 @@ def read_directions(libraries):
 FUNCTIONS = {}
 WIDTH = 1 << 14
 ALL = (1 << WIDTH) - 1
+# A reused net is proved by enumerating its support, up to this many leaves.
+MAX_SUPPORT = 22
 
 
-def evaluate(function, values):
+def evaluate(function, values, mask=None):
     """A Liberty function over bit-parallel integers."""
     expression = function.replace("!", " ~ ").replace("*", " & ").replace("+", " | ")
     expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"values['{m.group(1)}']", expression)
     expression = expression.replace("^", " ^ ")
+    mask = ALL if mask is None else mask
     if expression.strip() in ("0", "1"):
-        return ALL if expression.strip() == "1" else 0
-    return eval(expression) & ALL
+        return mask if expression.strip() == "1" else 0
+    return eval(expression) & mask
 
 
 def clean(name):
@@ -151,37 +154,43 @@ def build_graph(cells, ports, outputs):
     return driver
 
 
-def signatures(cells, driver, outputs, seed):
-    """Random-simulation signature of every net, keyed by the leaves' names."""
+def leaf_key(cells, driver, net):
+    """The leaf that drives a net, or None for a gate."""
+    source = driver.get(net)
+    if source is None:
+        sys.exit(f"eco_cones: net {net} has no driver")
+    name, pin = source
+    if name == "PORT":
+        return "port:" + pin
+    master = cells[name][0]
+    if master.startswith(("TIEHI", "TIELO")):
+        return "tie:" + master[:5]
+    if is_leaf(master):
+        return f"{name}/{pin}"
+    return None
+
+
+def simulator(cells, driver, outputs, leaf_value, mask=ALL):
+    """Values of nets as bit-parallel integers, from the values of the leaves."""
     memo = {}
 
-    def leaf_value(key):
-        return random.Random(f"{seed}:{key}").getrandbits(WIDTH)
-
-    def signature(net):
+    def value(net):
         stack = [net]
         while stack:
             current = stack[-1]
             if current in memo:
                 stack.pop()
                 continue
-            source = driver.get(current)
-            if source is None:
-                sys.exit(f"eco_cones: net {current} has no driver")
-            name, pin = source
-            if name == "PORT":
-                memo[current] = leaf_value("port:" + pin)
+            key = leaf_key(cells, driver, current)
+            if key is not None:
+                if key.startswith("tie:"):
+                    memo[current] = mask if key == "tie:TIEHI" else 0
+                else:
+                    memo[current] = leaf_value(key)
                 stack.pop()
                 continue
+            name, pin = driver[current]
             master, pins = cells[name]
-            if master.startswith(("TIEHI", "TIELO")):
-                memo[current] = ALL if master.startswith("TIEHI") else 0
-                stack.pop()
-                continue
-            if is_leaf(master):
-                memo[current] = leaf_value(f"{name}/{pin}")
-                stack.pop()
-                continue
             inputs = {p: nets[0] for p, nets in pins.items() if p not in outputs[master]}
             waiting = [n for n in inputs.values() if n not in memo]
             if waiting:
@@ -190,11 +199,69 @@ def signatures(cells, driver, outputs, seed):
             function = FUNCTIONS.get((master, pin))
             if function is None:
                 sys.exit(f"eco_cones: no function for {master}/{pin}")
-            memo[current] = evaluate(function, {p: memo[n] for p, n in inputs.items()})
+            memo[current] = evaluate(function, {p: memo[n] for p, n in inputs.items()}, mask)
             stack.pop()
         return memo[net]
 
-    return signature
+    return value
+
+
+def signatures(cells, driver, outputs, seed):
+    """Random-simulation signature of every net, keyed by the leaves' names."""
+    return simulator(cells, driver, outputs,
+                     lambda key: random.Random(f"{seed}:{key}").getrandbits(WIDTH))
+
+
+def supports(cells, driver, outputs):
+    """The leaves of each net's cone."""
+    memo = {}
+
+    def support(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = leaf_key(cells, driver, current)
+            if key is not None:
+                memo[current] = frozenset() if key.startswith("tie:") else frozenset([key])
+                stack.pop()
+                continue
+            name, _ = driver[current]
+            master, pins = cells[name]
+            inputs = [nets[0] for p, nets in pins.items() if p not in outputs[master]]
+            waiting = [n for n in inputs if n not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            memo[current] = frozenset().union(*(memo[n] for n in inputs))
+            stack.pop()
+        return memo[net]
+
+    return support
+
+
+def truth_table(index, count):
+    """Leaf index of count as the usual truth-table column, 2**count bits."""
+    half = 1 << index
+    pattern, length = ((1 << half) - 1) << half, 2 * half
+    while length < (1 << count):
+        pattern |= pattern << length
+        length *= 2
+    return pattern
+
+
+def proved_equal(old, new, old_net, new_net):
+    """Both nets compute one function of their leaves, by enumeration."""
+    leaves = sorted(old["support"](old_net) | new["support"](new_net))
+    if len(leaves) > MAX_SUPPORT:
+        return False
+    mask = (1 << (1 << len(leaves))) - 1
+    columns = {key: truth_table(i, len(leaves)) for i, key in enumerate(leaves)}
+    values = [simulator(side["cells"], side["driver"], side["outputs"], columns.__getitem__, mask)(net)
+              for side, net in ((old, old_net), (new, new_net))]
+    return values[0] == values[1]
 
 
 def endpoints(cells, ports, outputs):
@@ -248,7 +315,12 @@ def main():
     existing = {}
     for net, source in sorted(old_driver.items()):
         if source[0] == "PORT" or source[0] in database:
-            existing.setdefault(old_signature(net), source)
+            existing.setdefault(old_signature(net), []).append((source, net))
+    old_side = {"cells": old_cells, "driver": old_driver, "outputs": outputs,
+                "support": supports(old_cells, old_driver, outputs)}
+    new_side = {"cells": new_cells, "driver": new_driver, "outputs": outputs,
+                "support": supports(new_cells, new_driver, outputs)}
+    unproved = []
 
     old_points = endpoints(old_cells, old_ports, outputs)
     new_points = endpoints(new_cells, new_ports, outputs)
@@ -259,10 +331,17 @@ def main():
     gates = {}
     references = {}
 
+    # A net is reused only where enumeration proves it equal; random
+    # signatures alone once took a wide address decode for another net.
     def reference(net):
-        found = existing.get(new_signature(net))
-        if found is not None:
-            return {"driver": list(found)}
+        candidates = existing.get(new_signature(net), [])
+        support = new_side["support"](net)
+        same_leaves = [c for c in candidates if old_side["support"](c[1]) == support]
+        for source, old_net in same_leaves[:20]:
+            if proved_equal(old_side, new_side, old_net, net):
+                return {"driver": list(source)}
+        if candidates:
+            unproved.append(net)
         source = new_driver.get(net)
         if source is None or source[0] == "PORT":
             sys.exit(f"eco_cones: net {net} has no existing equivalent and no gate")
@@ -306,6 +385,7 @@ def main():
         sys.exit("eco_cones: a name holds a brace, which the Tcl patch cannot quote")
     Path(arguments.patch).write_text(text)
     print(f"eco_cones: {len(changed)} endpoints changed, {len(gates)} new gates")
+    print(f"eco_cones: {len(unproved)} nets copied, because no existing net was proved equal: {' '.join(unproved)}")
     for point in patch_points:
         print(f"  endpoint {point['instance']}/{point['pin']} <- {json.dumps(point['net'])}")
     for name, gate in sorted(gates.items()):

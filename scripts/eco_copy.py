@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--patch", required=True, help="patch for patch -p1, from the project's root")
     parser.add_argument("--out", required=True, help="folder of the copy, emptied first")
+    parser.add_argument("--release-rtl", action="store_true",
+                        help="name the released RTL in the copy's design.json, to run the patched testbench on it")
     arguments = parser.parse_args()
 
     design = json.loads(Path(arguments.design).read_text())
@@ -48,7 +50,8 @@ def main():
         sys.exit(f"eco_copy: rejected hunks in {rejects[0]}")
 
     prefix = out.as_posix().rstrip("/") + "/"
-    design["files"] = [prefix + name for name in design["files"]]
+    if not arguments.release_rtl:
+        design["files"] = [prefix + name for name in design["files"]]
     bench["files"] = [prefix + name for name in bench["files"]]
     bench["data"] = [prefix + name for name in folders]
     defines = bench.get("defines") or {}

@@ -1,8 +1,13 @@
 # Sign-off configuration of release 1.1: the functional ECO on the released
 # database. DATA_LO and DATA_HI writes wait while a command handshake is open.
 include = ["signoff/prs.limits.toml", "signoff/prs_common.toml"]
-design = "build/prs_eco1/src/design.json"
+design = "$source/design.json"
 patience = 4
+
+# The patched copy. The testbench's new case is run against the released
+# RTL with -D source=build/prs_eco1/src_release_rtl (make eco1-test-release).
+[vars]
+source = "build/prs_eco1/src"
 
 [files]
 synth = "build/prs_eco1/1_synth.v"
