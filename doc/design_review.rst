@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. A second review of the plan added cases C1 to C5, the first
-implementation added F1 to F5, and release 1.1 added E1 and the rows of its
-own review, which worked the patched command interface through the cases
-listed under Release 1.1 below. Each row gives the failing case, its
+implementation added F1 to F5, and release 1.1 added E1 and the rows E2 to
+E5 of its own review. That review worked the patched command interface
+through every order of a DATA write against a command, a fabric reset and
+a core reset, with ``clk`` from 1.0667 to 20 ns, in a zero-delay simulation
+of the AHB slave and the command side of the core. Each row gives the failing case, its
 severity, the fix now in the design, and the testbench run (``+test=NAME``)
 or flow run that covers it.
 
@@ -226,3 +228,42 @@ or flow run that covers it.
      - ``fabric_reset`` (fails on the release 1.0 RTL,
        ``make eco1-test-release``), gate simulation of both netlists of
        release 1.1
+   * - E2
+     - A core reset of one or two cycles of ``clk`` next to a CMD, with
+       ``clk`` at 3.5 ns or slower. The bus side sees the stale low core
+       ready, ends the CMD with ERROR and drops the request, but the core
+       has already left reset and takes the request late, with DATA_LO
+       rewritten meanwhile. The entry gets mixed data, and later OKAYs run
+       one command behind. Release 1.0 has the same fault. No failure was
+       found at 3.0 ns or faster (about 15,000 simulated orders).
+     - serious outside the specified ``clk`` period
+     - Not fixed in release 1.1. The fix is to drop a raised request only on
+       its acknowledge, and to have the core answer a request that it finds
+       after its reset with an ERROR acknowledge. It changes both sides of
+       the crossing and the command timing in a core reset, so it needs its
+       own change and test. Listed in the integration notes.
+     - none yet (the review's own simulation)
+   * - E3
+     - A DATA write waits, ``hresetn`` is taken at the edge where the
+       handshake closes, and the register takes the ``hwdata`` that the
+       master drives in reset (0xDEADBEEF in the review's run). The same
+       one-cycle window exists for a CMD write waiting in its command state.
+     - minor
+     - None in the design. A transfer cut by a reset has no defined outcome
+       on AHB-Lite, and the interface specification now states this case.
+     - none
+   * - E4
+     - The specification gave 7 to 10 ns for the handshake to close after a
+       command. A DATA write directly after a command's OKAY takes three wait
+       states, and one after a command refused on the bus side takes one.
+     - minor
+     - Specification corrected.
+     - none for the count. The testbench allows extra wait states only on
+       the first DATA write after a CMD, and checks one wait state on any
+       other.
+   * - E5
+     - The patched ``prs_ahb`` header still said that DATA writes take one
+       wait state.
+     - minor
+     - Header corrected in the patch.
+     - none needed

@@ -502,9 +502,10 @@ DATA writes
   wait states while the command handshake is open, that is while the request
   is high or the synchronized acknowledge has not yet fallen, and takes
   effect in the cycle in which it completes. The handshake closes a few
-  cycles of each clock after a command's OKAY or ERROR, so a DATA write right
-  after a command takes a few more wait states (two in the testbench at the
-  specification's clocks, and 28 with ``clk`` at 8 ns). Reads never wait for the handshake. Release 1.0
+  cycles after the core's acknowledge, so a DATA write that directly follows
+  a command's OKAY or ERROR from the core takes three wait states at the
+  specification's clocks (up to five as the synchronizers resolve). After a
+  command refused on the bus side, which raises no request, it takes one. Reads never wait for the handshake. Release 1.0
   completed every DATA write with one wait state, and relied on the core
   copying the data within 5.3 ns, which held only while the ``clk`` period
   stayed below about 1.2 ns.
@@ -527,19 +528,22 @@ DATA writes
      * - during a core reset alone (``rst_n`` low, ``clk`` running)
        - the core drops its acknowledge and core ready, the request falls
          with the synchronized core ready, and the write completes within a
-         few cycles of each clock. A command cut this way gets ERROR.
+         few cycles of each clock
      * - after a core reset alone, or with the core in reset throughout
        - one wait state, OKAY, since the request and the acknowledge are low
      * - with ``clk`` stopped while a handshake is open
        - wait states for as long as ``clk`` stays stopped, exactly as a CMD
-         write does. The bus resumes when ``clk`` runs again. ``hresetn``
-         returns the slave to idle, and a DATA write cut by it may or may
-         not have taken effect.
+         write does. The bus resumes when ``clk`` runs again, and
+         ``hresetn`` returns the slave to idle with the write not done.
 
   The request and acknowledge flops are reset only through the core, so the
   handshake is known closed only once ``clk`` has run with ``rst_n`` low.
   Until then a DATA or CMD write can wait, so software resets the core, with
   ``clk`` running, before its first DATA or CMD write.
+
+  A DATA write still waiting when ``hresetn`` is taken has no effect, unless
+  the handshake closes at that same edge. The register then takes the
+  ``hwdata`` that the master drives at that edge.
 
 Status
   STATUS follows the core through synchronizers and can lag it by a few
@@ -619,16 +623,17 @@ beat taken at e0 or e1 belongs to a packet in flight and is discarded.
   ready again, and a command in progress gets ERROR as stated above.
 
 ``hresetn`` alone
-  The AHB-Lite slave returns to idle. From the second edge of ``hclk`` at which
-  ``hresetn`` is sampled low, and for as long as it stays low, ``hreadyout`` is
-  high with OKAY (the pin register and the output register each take one
-  edge). The command request and the held command registers are not reset.
-  A command whose request was raised before the reset is carried out exactly
-  once in the core with the data written before it, and a CMD, DATA_LO or
-  DATA_HI write after the reset waits until that handshake has finished. The core never sees a command that was not written,
-  and its traffic goes on unchanged. A master released on the same edge as
-  the slave has its first transfer taken: that is the address phase sampled
-  at the first edge after the one at which ``hresetn`` is sampled high.
+  The AHB-Lite slave returns to idle. From the edge of ``hclk`` after the one
+  at which ``hresetn`` is first sampled low, and for as long as it stays low,
+  ``hreadyout`` is high with OKAY (the pin register and the output register
+  each take one edge). The command request and the held command registers
+  are not reset. A command whose request was raised before the reset is
+  carried out exactly once in the core with the data written before it, and
+  a CMD, DATA_LO or DATA_HI write after the reset waits until that handshake
+  has finished. The core never sees a command that was not written, and its
+  traffic goes on unchanged. A master released on the same edge as the slave
+  has its first transfer taken: that is the address phase sampled at the
+  first edge after the one at which ``hresetn`` is sampled high.
 
 Both
   Both domains return to their reset states, as above.

@@ -124,22 +124,30 @@ index eeafe9d..6c3147a 100644
                  | t["select"] << 18 | t["linked"] << 17 | t["address"])
  
 diff --git a/rtl/prs_ahb.sv b/rtl/prs_ahb.sv
-index b04c0f8..1ec2588 100644
+index b04c0f8..80503ce 100644
 --- a/rtl/prs_ahb.sv
 +++ b/rtl/prs_ahb.sv
-@@ -4,8 +4,9 @@
- // the bus while its command crosses to clk through a four-phase
- // request/acknowledge with held data, and ends OKAY or ERROR on the
- // acknowledge. The request flop is kept out of hresetn, so a command that
+@@ -1,11 +1,13 @@
+ // AHB-Lite slave and command registers, hclk domain.
+ //
+-// Reads and DATA_LO/DATA_HI writes take one wait state. A CMD write holds
+-// the bus while its command crosses to clk through a four-phase
+-// request/acknowledge with held data, and ends OKAY or ERROR on the
+-// acknowledge. The request flop is kept out of hresetn, so a command that
 -// is already on its way finishes its handshake in the background and the
 -// next command waits for that before it raises the request again.
-+// is already on its way finishes its handshake in the background. The next
-+// command, and any DATA write, waits for that handshake to return to idle,
-+// so the held data never changes under a command.
++// Reads take one wait state, and so do DATA_LO/DATA_HI writes while no
++// command handshake is open. A CMD write holds the bus while its command
++// crosses to clk through a four-phase request/acknowledge with held data,
++// and ends OKAY or ERROR on the acknowledge. The request flop is kept out
++// of hresetn, so a command that is already on its way finishes its
++// handshake in the background. The next command, and any DATA write, waits
++// for that handshake to return to idle, so the held data never changes
++// under a command.
  module prs_ahb (
      input  logic        hclk,
      input  logic        hresetn,
-@@ -110,9 +111,11 @@ module prs_ahb (
+@@ -110,9 +112,11 @@ module prs_ahb (
  
      // Command checks
      logic handshake_idle;
@@ -151,7 +159,7 @@ index b04c0f8..1ec2588 100644
      assign op_defined = (hwdata[31:28] != 4'd0) && (hwdata[31:28] <= OP_BIST_START);
  
      // Bus state
-@@ -139,9 +142,12 @@ module prs_ahb (
+@@ -139,9 +143,12 @@ module prs_ahb (
                      end
                  end
  
@@ -166,7 +174,7 @@ index b04c0f8..1ec2588 100644
                  end
  
                  // hwdata stays valid for the whole data phase, so the op is
-@@ -218,8 +224,8 @@ module prs_ahb (
+@@ -218,8 +225,8 @@ module prs_ahb (
      logic [31:0] data_lo;
      logic [31:0] data_hi;
  
@@ -177,7 +185,7 @@ index b04c0f8..1ec2588 100644
      assign cmd_enable = (state == COMMAND) && handshake_idle;
  
      prs_icg u_lo_icg (
-@@ -243,10 +249,6 @@ module prs_ahb (
+@@ -243,10 +250,6 @@ module prs_ahb (
          .gated_clk (cmd_clk)
      );
  
