@@ -192,6 +192,7 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_L
 SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
 SIGNOFF_ECO1_OUT ?= build/signoff/$(DESIGN)_eco1
 SIGNOFF_ARGS ?=
+SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
 ECO1_CHECKS = FINAL_DB=$(ECO1)/9_eco SCAN_CHAINS=$(RELEASED)/scan_chains.json \
               SIZE_FLOORPLAN_DB=$(RELEASED)/2_floorplan.odb RESET_X_DESIGN=$(ECO1)/src/design.json \
               CHECKS=build/checks_eco1
@@ -200,7 +201,7 @@ signoff: eco1 views
 	@mkdir -p $(LOGS); status=0; \
 	$(MAKE) -k checks-database SCAN_STAGE=final > $(LOGS)/checks_final.log 2>&1 & checks=$$!; \
 	$(MAKE) -k checks SCAN_STAGE=final $(ECO1_CHECKS) > $(LOGS)/checks_eco1.log 2>&1 & checks_eco1=$$!; \
-	signoff run signoff/prs_eco1.toml --out $(SIGNOFF_ECO1_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
+	signoff run signoff/prs_eco1.toml --out $(SIGNOFF_ECO1_OUT) $(SIGNOFF_ECO1_ARGS) > $(LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
 	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$eco1 || status=1; \
 	echo "sign-off of the ECO, from $(LOGS)/signoff_eco1.log:"; cat $(LOGS)/signoff_eco1.log; \
