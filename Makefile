@@ -144,14 +144,15 @@ eco1-stages:
 # corner, because the kit has one extraction rule set.
 VIEWS    := $(ECO1)/views
 FINAL    := $(ECO1)/9_eco
+VIEW_ENV := BUILD_DIR=$(ECO1) FINAL_STAGE=9_eco
 MODE_SDC := $(SDC) constraints/prs_func.sdc constraints/prs_shift.sdc constraints/prs_capture.sdc
 
 # $(call view_lib,CORNER) and $(call view_sdc,MODE)
-view_lib = $(call stage,views_lib_$(1),$(VIEWS)/prs_$(1).lib,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),VIEW_STEP=liberty VIEW_CORNER=$(1) $(RUN_TCL) flow/views.tcl)
-view_sdc = $(call stage,views_sdc_$(1),$(VIEWS)/prs_$(1).sdc,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),VIEW_STEP=sdc VIEW_MODE=$(1) $(RUN_TCL) flow/views.tcl)
+view_lib = $(call stage,views_lib_$(1),$(VIEWS)/prs_$(1).lib,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),$(VIEW_ENV) VIEW_STEP=liberty VIEW_CORNER=$(1) $(RUN_TCL) flow/views.tcl)
+view_sdc = $(call stage,views_sdc_$(1),$(VIEWS)/prs_$(1).sdc,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),$(VIEW_ENV) VIEW_STEP=sdc VIEW_MODE=$(1) $(RUN_TCL) flow/views.tcl)
 
 views: eco1
-	$(call stage,views_physical,$(VIEWS)/prs.lef $(VIEWS)/prs.v $(VIEWS)/prs_physical.v,$(FINAL).odb flow/views.tcl $(SETTINGS),VIEW_STEP=physical $(RUN_TCL) flow/views.tcl)
+	$(call stage,views_physical,$(VIEWS)/prs.lef $(VIEWS)/prs.v $(VIEWS)/prs_physical.v,$(FINAL).odb flow/views.tcl $(SETTINGS),$(VIEW_ENV) VIEW_STEP=physical $(RUN_TCL) flow/views.tcl)
 	$(call view_lib,ss)
 	$(call view_lib,tt)
 	$(call view_lib,ff)
