@@ -55,11 +55,11 @@ Pins
 Every signal pin is a shape 0.084 um deep and 0.024 um wide at the die
 edge, on M4 on the west and east edges and on M5 on the north edge, at a
 0.096 um pitch inside each group. The south edge has no pins. Positions are
-the pin centres in the LEF view of the final database (second ECO round,
-flow commit 8f73c86; the ECO rounds move no pin). The AHB-Lite pins sit east of engine 1's banks, beside the
-registers that they feed, and the test ports between engine 1's header
-buffer and its banks. The LEF of the release is the reference, and ``make check-views``
-holds every pin to its edge and layer.
+the pin centres in the LEF view of the hand-off database (release 1.1's
+ECO, ``9_eco``; no ECO moves a pin). The AHB-Lite pins sit east of engine
+1's banks, beside the registers that they feed, and the test ports between
+engine 1's header buffer and its banks. The LEF of the release is the
+reference, and ``make check-views`` holds every pin to its edge and layer.
 
 .. list-table::
    :header-rows: 1
@@ -727,9 +727,9 @@ split of the drop along the path against its budget.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database
-(``$(BUILD)/$(FINAL_STAGE).odb``, the second ECO round, with its SPEF and GDS) into
-``build/prs/views``, and ``make check-views`` reads each view once and holds
+``make views`` builds every view from the hand-off database
+(``build/prs_eco1/9_eco.odb``, release 1.1, with its SPEF and GDS) into
+``build/prs_eco1/views``, and ``make check-views`` reads each view once and holds
 the LEF's pins to the netlist's ports and to their edges and layers, the
 Liberty's pins, clocks and arcs to the netlist and to each port's clock, and
 the SPEF's nets to the netlist. No view is committed.
@@ -805,9 +805,10 @@ clock-to-output, which would hide hold at the top.
 Final figures
 -------------
 
-These are the figures of the database that is handed over, the second ECO
-round (flow commit 8f73c86), from the release run: the whole sign-off of
-``make signoff`` from a clean checkout at commit 8f73c86.
+These are the figures of the database that is handed over, release 1.1's
+ECO on release 1.0 (``9_eco``), from the release 1.1 run: ``make signoff``
+from a clean checkout at commit @COMMIT@. The ECO changed five endpoints of
+the AHB slave and left every other figure of release 1.0 within 0.5%.
 
 .. list-table::
    :header-rows: 1
@@ -831,25 +832,34 @@ round (flow commit 8f73c86), from the release run: the whole sign-off of
      - 46.7 ps worst
      - 60 ps
    * - static IR drop at the peak load, VDD and VSS
-     - 1.242% and 1.220%
+     - 1.240% and 1.216%
      - 2.4%
    * - static IR drop at 1.25 times the peak load, VDD and VSS
-     - 1.553% and 1.525%
+     - 1.550% and 1.520%
      - 3%
    * - power at the workload, SS
-     - 54.57 mW, of which 37.19 mW in the macros (estimate)
+     - 54.07 mW, of which 37.13 mW in the macros (estimate)
      -
    * - placed standard cells
-     - 63,167
+     - 63,172
      -
 
 Known limits of this release
 ----------------------------
 
-* The block is signed off by the project's sign-off (SIGNOFF PASS in the
-  release run, under the release bars too). The placed-cell count is 26.3%
-  over the specification's estimate of 50,000, which the plan corrects; it
-  changes nothing at the block's boundary.
+* The block is signed off by the project's sign-off (SIGNOFF PASS for
+  release 1.1 and for release 1.0 under which it was made). The placed-cell
+  count is 26.3% over the specification's estimate of 50,000, which the plan
+  corrects; it changes nothing at the block's boundary.
+* A core reset of one or two ``clk`` cycles close to a table command can
+  leave the command handshake out of step when ``clk`` runs at 3.5 ns or
+  slower, so that a command is carried out with data written after it
+  (design review E2). At the specified 1.0667 ns no such order was found.
+  The chip must not run ``clk`` slower than 3 ns while it resets the core
+  and loads tables.
+* A DATA write that is cut by ``hresetn`` at the edge where its handshake
+  closes takes the ``hwdata`` that the master drives there (design review
+  E3). Software writes DATA_LO and DATA_HI again after a fabric reset.
 * The SRAM macros have typical timing only, derated by 10%, and their power
   figures are estimates. The kit's macro views are not characterized
   silicon.

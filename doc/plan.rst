@@ -507,14 +507,12 @@ that rests on them is an estimate as well.
 Static IR results
 ~~~~~~~~~~~~~~~~~
 
-These results come from the whole sign-off run on the first ECO round's
-database (closure pass, flow commit 0fc8649). The second ECO round, which
-gives the final database, adds 120 buffers and moves no grid shape; the
-release run's sign-off on it reads 1.242% on VDD and 1.220% on VSS, and
-the maps and the split below were not drawn again. The run loads every
-cell with its power at the workload and every macro with the load of the
-table above, 54.6 mW in all at SS, and feeds each rail only at its six
-landing areas.
+These results come from a whole sign-off run of the hand-off database,
+release 1.1's ECO (``build/signoff/prs_eco1_dry``, commit aff6737, on a
+``9_eco.odb`` with the same sha256 as the release 1.1 run's). The run loads
+every cell with its power at the workload and every macro with the load of
+the table above, 54.1 mW in all at SS, and feeds each rail only at its six
+landing areas. Release 1.0's database read 1.242% and 1.220%.
 
 .. list-table::
    :header-rows: 1
@@ -524,12 +522,12 @@ landing areas.
      - at 1.25 times the peak load
      - limit at 1.25 times
    * - VDD
-     - 1.242% (7.83 mV)
-     - 1.553%
+     - 1.240% (7.81 mV)
+     - 1.550%
      - 3%
    * - VSS
-     - 1.220% (7.69 mV)
-     - 1.525%
+     - 1.216% (7.66 mV)
+     - 1.520%
      - 3%
 
 Both rails are within the limit with about half of it to spare, and the
@@ -550,48 +548,47 @@ standard cells see about half that drop.
      - ``u_eng1.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 86.04
-     - 7.83 mV (1.242%)
+     - 7.81 mV (1.240%)
    * - VDD
      - ``u_eng0.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 59.28
-     - 7.79 mV (1.236%)
+     - 7.76 mV (1.232%)
    * - VDD
      - ``u_eng0.u_hdrbuf.u_sram.u_macro``
      - ``fakeram7_64x256``
      - 18.79, 25.63
-     - 4.38 mV (0.696%)
+     - 4.35 mV (0.690%)
    * - VDD
      - ``u_eng1_u_action_u_sram_u_macro_clkbuf``, the worst cell
      - ``BUFx8_ASAP7_75t_L``
      - 209.79, 83.43
-     - 3.88 mV (0.615%)
+     - 3.86 mV (0.613%)
    * - VSS
      - ``u_eng0.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 58.90
-     - 7.69 mV (1.220%)
+     - 7.66 mV (1.216%)
    * - VSS
      - ``u_eng1.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 86.42
-     - 7.66 mV (1.215%)
+     - 7.64 mV (1.213%)
    * - VSS
      - ``output12184``, the worst cell
      - ``BUFx2_ASAP7_75t_L``
      - 226.83, 94.50
-     - 4.19 mV (0.664%)
+     - 4.17 mV (0.662%)
 
 .. figure:: images/ir_VDD.png
    :width: 480
 
-   VDD drop at the peak load, from the whole sign-off run on the first ECO
-   round's database (closure pass, flow commit 0fc8649). Each square
-   is the worst pin drop within 1 um, on a scale from 0 mV (dark) to 8 mV
-   (yellow) with a tick every 1 mV. Macro pins are the squares with a black
-   edge, the white outlines are the VDD landing areas, and grey has no cell
-   pin (the macros). Drawn by ``scripts/ir_results.py`` from the run's
-   ``ir/VDD.voltage.csv``.
+   VDD drop at the peak load, from the same sign-off run of the hand-off
+   database (commit aff6737). Each square is the worst pin drop within 1 um,
+   on a scale from 0 mV (dark) to 8 mV (yellow) with a tick every 1 mV.
+   Macro pins are the squares with a black edge, the white outlines are the
+   VDD landing areas, and grey has no cell pin (the macros). Drawn by
+   ``scripts/ir_results.py`` from the run's ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_VSS.png
    :width: 480
@@ -605,9 +602,9 @@ The run reports the drop only at the pins. To split it along the path,
 database, with the loads and layer resistances that the run's own script
 records, and writes it as SPICE. ``scripts/ir_results.py`` solves it and
 finds the drop at M8 and at M5 above every pin, as the early IR run does on
-the floorplan. The solved drop agrees with the run's own at all 433,045 pins
-within 0.7 uV (433,892 pins on the first ECO round's database), so the
-split is that of the network that the sign-off run solved.
+the floorplan. The solved drop agrees with the run's own at all 433,548 pins
+within 0.8 uV, so the split is that of the network that the sign-off run
+solved.
 
 .. list-table::
    :header-rows: 1
@@ -617,38 +614,38 @@ split is that of the network that the sign-off run solved.
      - VSS
      - budget
    * - bumps to M8 (M9, M8 and their vias)
-     - 0.623%
-     - 0.624%
+     - 0.620%
+     - 0.622%
      - 1.0%
    * - M8 to M5 (V7, M7 to M5 and their vias)
      - 0.455%
      - 0.403%
      - 1.0%
    * - M5 to the cell pins (M2, M1 and the lower vias)
-     - 0.135%
-     - 0.158%
+     - 0.134%
+     - 0.156%
      - 0.2%
    * - bumps to the worst cell pin
-     - 0.650%
-     - 0.665%
+     - 0.647%
+     - 0.662%
      - 2.2%
    * - bumps to the worst macro pin
-     - 1.242%
-     - 1.220%
+     - 1.240%
+     - 1.216%
      - 2.2%
 
 Every part of the standard cells' path is within its budget. The action
 tables take a different path at the bottom, from the M5 straps through
 M4 to M5 vias into their own M4 pins, and that last step is 0.376% on VDD
-(0.622% to M8, 0.244% from M8 to M5) and 0.301% on VSS (0.599% and
-0.321%). It is above the 0.2% given to the rails, and their whole drop
+(0.620% to M8, 0.244% from M8 to M5) and 0.300% on VSS (0.595% and
+0.320%). It is above the 0.2% given to the rails, and their whole drop
 stays within the 2.2% of the three parts together, which leaves the 0.2%
 held back untouched. The figures here are rebuilt from a sign-off run's
 output folder with one openroad session a rail and the script::
 
-    IR_NET=VDD IR_DB=build/prs/7_eco.odb IR_RUN=build/signoff/prs \
-      IR_OUT=build/prs/ir IR_SUPPLY_MV=630 openroad -no_init -exit scripts/ir_network.tcl
-    python3 scripts/ir_results.py --run build/signoff/prs --network build/prs/ir --images doc/images
+    IR_NET=VDD IR_DB=build/prs_eco1/9_eco.odb IR_RUN=build/signoff/prs_eco1_dry \
+      IR_OUT=build/prs_eco1/ir IR_SUPPLY_MV=630 openroad -no_init -exit scripts/ir_network.tcl
+    python3 scripts/ir_results.py --run build/signoff/prs_eco1_dry --network build/prs_eco1/ir --images doc/images
 
 with ``IR_NET=VSS`` for the second rail and ``IR_DB`` the database that the
 run read.

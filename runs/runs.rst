@@ -164,3 +164,35 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 0 router markers; routing, lvs and drc pass
      - 9,923 cells, 63,167 placed
      - release run; second ECO round
+   * - release 1.1 ECO, first development run (random signatures only)
+     - 4203503
+     - ``9_eco`` routed; equivalence fails on ``u_ahb.state[3]``
+     -
+     -
+     -
+     -
+     - 0 router markers
+     - 16 cells added, 13 removed
+     - functional ECO
+   * - release 1.1 ECO, whole sign-off on the working build
+     - aff6737
+     - ``9_eco`` and GDS; SIGNOFF FAIL on ``record`` alone (no rows for a
+       new configuration)
+     - +10.6
+     - 0
+     - +7.5 at FF
+     -
+     - 0 router markers; routing, lvs and drc pass
+     - 9,924 cells, 63,172 placed
+     - functional ECO
+   * - release 1.1 run: ``make signoff SIGNOFF_ECO1_ARGS=--record`` from a
+       clean checkout, release 1.0 stages reused by content
+     - @COMMIT@
+     - both databases; @VERDICTS@
+     - +10.6
+     - 0
+     - +7.5 at FF
+     -
+     - 0 router markers; routing, lvs and drc pass
+     - 9,924 cells, 63,172 placed
+     - functional ECO
