@@ -111,7 +111,7 @@ ECO1_PATCH := eco/prs_eco1.patch
 RELEASED   ?= build/$(DESIGN)
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
               $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib)
-ECO1_COPIED = design.json $(DESIGN_SOURCES) $(wildcard tb/*.sv tb/*.svh tests/cases/* model/*.py)
+ECO1_COPIED = design.json $(DESIGN_SOURCES) $(wildcard tb/*.sv tb/*.svh tests/*.* tests/cases/* tests/models/* model/*.py)
 
 eco1-src:
 	@$(MAKE) --no-print-directory eco1-copy BUILD=$(ECO1)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the released RTL, testbench and cases, and apply an ECO patch to the copy.
+"""Copy the released RTL, testbench, model and tests, and apply an ECO patch to the copy.
 
 The copy's design.json names the copied files from the project's root, as
 sign-off reads them, and the testbench reads the copied cases through the
@@ -35,9 +35,9 @@ def main():
         target = out / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(name, target)
-    for name in folders:
-        shutil.copytree(name, out / name)
-    shutil.copytree("model", out / "model")
+    for name in ["model", "tests"] + folders:
+        if not (out / name).exists():
+            shutil.copytree(name, out / name)
 
     result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(out), "-i",
                              str(Path(arguments.patch).resolve())], capture_output=True, text=True)
