@@ -138,32 +138,71 @@ Review draws
 ------------
 
 ``signoff run signoff/prs_eco1.toml --only drc,mutants --seed N``, each with
-its own ``--out``, on the ECO database of the working build:
+its own ``--out``, on the ECO database of the working build (the same
+``9_eco.odb`` by sha256 as the release 1.1 run's) with the testbench of
+commit d1f7884:
 
 .. list-table::
    :header-rows: 1
 
    * - seed
-     - DRC
+     - DRC (69 of 345 windows each)
      - mutants, all (at least 26 of 30)
      - mutants, control (at least 14 of 20)
    * - default (sign-off run)
-     - pass, 69 of 345 windows
+     - pass
      - 28 of 30
      - 19 of 20
    * - 2
-     - pass, 69 of 345 windows, 195,075 stock markers not judged
+     - pass, 195,075 stock markers not judged
      - 19 of 30, fail
-     - see mutants.csv
+     - 18 of 20
    * - 3
-     - pass, 69 of 345 windows, 202,868 stock markers not judged
+     - pass, 202,868 stock markers not judged
      - 22 of 30, fail
-     - see mutants.csv
+     - 19 of 20
+   * - 5
+     - pass, 191,874 stock markers not judged
+     - 27 of 30
+     - 16 of 20
+   * - 7
+     - pass, 192,922 stock markers not judged
+     - 23 of 30, fail
+     - 18 of 20
 
-No marker was found. Each draw's DRC takes other windows, so with the
-default draw 69 to 276 of the 345 windows have been checked. The mutant
-survivors of seeds 2 and 3 lie in the released RTL, none on a line that the
-patch changes. They are listed in ``Survivors`` below and stay open.
+No DRC marker was found in any draw. Together the five draws cover up to
+345 windows, fewer where they overlap. Three of the four other seeds fail
+the mutant bar. Every survivor lies in logic that release 1.0 already had,
+and none on a line that the patch changes.
+
+The testbench of the next commit catches more of them. Sequence numbers
+now step by an odd constant, so every bit of ``in_seq`` and ``fld_seq``
+toggles. The ``bist`` run reads STATUS for busy after each BIST_START and
+puts a stuck bit in every way bank and one in a header buffer's fifth
+compare group. ``misc`` ends with a TABLE_CLEAR followed by frames that
+must miss every stash slot, and loads a rule per bank that goes on with
+shift 14. ``errors`` sends the transition with no field on extractor 0 to
+both engines. With it, seed 2 catches 22 of 30 and seed 3 25 of 30 (both
+still under the bar), and the default draw 28 of 30.
+
+Survivors that remain, by the reasoning of that work:
+
+* Power only: way bank, action table and header buffer chip enables held
+  at 1 (default draw, seeds 2, 5 and 7).
+* Redundant logic: ``done_hold`` not set on BIST_START (the synchronized
+  done has always fallen before the acknowledge), the collar's check gate
+  without terms that ``bist_check`` already implies, ``cfg.accept`` also
+  true in the BIST state (it reloads registers that cannot change then).
+* Choices that the specification leaves free: ingress slot and engine
+  steering (seed 2 20 and 26, seed 3 21, 28 and 103, default 95). The
+  ``linerate`` run's bound of 6 cycles of lag is far above the measured 3,
+  so it cannot tell these apart.
+* Not found at the ports yet: engine 1 extractor 1's byte select (seed 2
+  27), the BIST checkerboard's odd bit (seed 3 22), the loader's in-flight
+  check of context 3 (seed 3 26), a context write-back bit (seed 3 1), the
+  stash entry clock inverted (seed 2 11, seen only with delays), and the
+  seed 7 survivors, which were drawn before the stronger testbench and not
+  run again.
 
 What failed or went unchecked
 -----------------------------
