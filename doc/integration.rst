@@ -806,8 +806,8 @@ Final figures
 -------------
 
 These are the figures of the database that is handed over, release 1.1's
-ECO on release 1.0 (``9_eco``), from the release 1.1 run: ``make signoff``
-from a clean checkout at commit @COMMIT@. The ECO changed five endpoints of
+ECO on release 1.0 (``9_eco``), from release 1.1's sign-off in a clean
+checkout at commit 3cdacbb. The ECO changed five endpoints of
 the AHB slave and left every other figure of release 1.0 within 0.5%.
 
 .. list-table::
@@ -848,7 +848,8 @@ Known limits of this release
 ----------------------------
 
 * The block is signed off by the project's sign-off (SIGNOFF PASS for
-  release 1.1 and for release 1.0 under which it was made). The placed-cell
+  release 1.1's database, and for release 1.0's from which it was made).
+  The placed-cell
   count is 26.3% over the specification's estimate of 50,000, which the plan
   corrects; it changes nothing at the block's boundary.
 * A core reset of one or two ``clk`` cycles close to a table command can

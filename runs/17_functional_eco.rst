@@ -20,12 +20,13 @@ DATA write in the first cycle after the reset ends and ``clk`` slowed to
 after the request rises, and the 1.0 write lands after 12 ns. The run then
 sends frames at the specification's clocks whose fields depend on the two
 entries, and reads DATA_LO and DATA_HI back. ``make eco1-test-release``
-runs the patched testbench on the 1.0 RTL:
+runs the patched testbench on the 1.0 RTL (at commit 3cdacbb; the first
+version of the case failed on the same beat with sequence number 327):
 
 .. code-block:: text
 
    run/test=fabric_reset fails on the released RTL: BENCH FAIL: cycle 1413: stream 2
-   seq 327 beat 4: expected data 28e112b5 container bc last 1 error 0, seen data
+   seq 6209 beat 4: expected data 28e112b5 container bc last 1 error 0, seen data
    00000000 container ff last 1 error 1
    eco1-test-release: PASS
 
@@ -90,7 +91,7 @@ needs rows for a new configuration in ``runs/signoff.csv``:
 
    SIGNOFF FAIL prs_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-The release sign-off of both configurations is the clean run below.
+The release sign-off of both configurations is the release 1.1 run below.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +134,45 @@ Coverage of ``prs_ahb`` is counted from the coverage points of both runs'
 line coverage. Its one uncovered line block is the default arm of the bus
 state machine in both. The workload's power fell by 0.5 mW because the
 workload run's activity changed with the patched RTL, not the layout.
+
+Release 1.1 run
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - commit
+     - start (UTC)
+     - wall time
+     - result
+   * - 1, ``make signoff SIGNOFF_ECO1_ARGS=--record`` in a fresh clone,
+       ``build/prs`` seeded with release 1.0's clean build
+     - bb4460b
+     - 2026-12-23T20:10:12Z
+     - 33 min, stopped
+     - every 1.0 stage current by content; the ECO built (``9_eco.odb`` of
+       the same sha256 as the working build's); stopped at the views,
+       whose stages still wrote into ``build/prs``. The view stages now run
+       with the ECO's folder.
+   * - 2, the same in the same clone after a fast-forward pull
+     - d1f7884
+     - 2026-12-23T20:46:32Z
+     - 45 min
+     - views built; ``SIGNOFF PASS prs: 29 passed``; release 1.1's
+       sign-off killed by the out-of-memory handler after its mutants
+       check; own checks on both databases pass but for the size count
+   * - 3, ``signoff run signoff/prs_eco1.toml --record`` alone in the same
+       clone after a fast-forward pull and ``make eco1-src``
+     - 3cdacbb
+     - 2026-12-23T21:39:26Z
+     - @ECO_WALL@
+     - @ECO_FULL@
+
+A first start at aff6737, 22 minutes before phase 1, was stopped to make
+the first sign-off of the new configuration record its figures. Commit
+3cdacbb changes only the testbench and cases inside the patch, so the
+database and netlists of phase 2 stand for it.
 
 Review draws
 ------------
@@ -182,8 +222,10 @@ puts a stuck bit in every way bank and one in a header buffer's fifth
 compare group. ``misc`` ends with a TABLE_CLEAR followed by frames that
 must miss every stash slot, and loads a rule per bank that goes on with
 shift 14. ``errors`` sends the transition with no field on extractor 0 to
-both engines. With it, seed 2 catches 22 of 30 and seed 3 25 of 30 (both
-still under the bar), and the default draw 28 of 30.
+both engines. With it (commit 3cdacbb, mutants alone, one run a seed),
+seed 2 catches 22 of 30 (20 of 20 in control logic), seed 3 25 (19), seed 5
+27 (16) and seed 7 23, so seeds 2, 3 and 7 stay under the bar. The default
+draw catches 28.
 
 Survivors that remain, by the reasoning of that work:
 
@@ -201,8 +243,7 @@ Survivors that remain, by the reasoning of that work:
   27), the BIST checkerboard's odd bit (seed 3 22), the loader's in-flight
   check of context 3 (seed 3 26), a context write-back bit (seed 3 1), the
   stash entry clock inverted (seed 2 11, seen only with delays), and the
-  seed 7 survivors, which were drawn before the stronger testbench and not
-  run again.
+  seven survivors of seed 7, which were not analysed.
 
 What failed or went unchecked
 -----------------------------
