@@ -832,13 +832,13 @@ the AHB slave and left every other figure of release 1.0 within 0.5%.
      - 46.7 ps worst
      - 60 ps
    * - static IR drop at the peak load, VDD and VSS
-     - 1.240% and 1.216%
+     - 1.250% and 1.224%
      - 2.4%
    * - static IR drop at 1.25 times the peak load, VDD and VSS
-     - 1.550% and 1.520%
+     - 1.562% and 1.530%
      - 3%
    * - power at the workload, SS
-     - 54.07 mW, of which 37.13 mW in the macros (estimate)
+     - 54.34 mW, of which 37.13 mW in the macros (estimate)
      -
    * - placed standard cells
      - 63,172

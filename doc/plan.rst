@@ -512,7 +512,9 @@ release 1.1's ECO (``build/signoff/prs_eco1_dry``, commit aff6737, on a
 ``9_eco.odb`` with the same sha256 as the release 1.1 run's). The run loads
 every cell with its power at the workload and every macro with the load of
 the table above, 54.1 mW in all at SS, and feeds each rail only at its six
-landing areas. Release 1.0's database read 1.242% and 1.220%.
+landing areas. Release 1.0's database read 1.242% and 1.220%, and release
+1.1's sign-off at commit 3cdacbb, whose testbench changed the workload's
+activity, reads 1.250% and 1.224%.
 
 .. list-table::
    :header-rows: 1

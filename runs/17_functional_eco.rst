@@ -122,18 +122,21 @@ The release sign-off of both configurations is the release 1.1 run below.
      - 44.1 ps
    * - static IR drop, VDD and VSS
      - 1.242%, 1.220%
-     - 1.240%, 1.216%
+     - 1.250%, 1.224%
    * - power at the workload, SS
      - 54.57 mW
-     - 54.07 mW
+     - 54.34 mW
    * - lines and branches covered, ``prs_ahb``
      - 30 of 31 and 20 of 20
      - 30 of 31 and 22 of 22
 
 Coverage of ``prs_ahb`` is counted from the coverage points of both runs'
 line coverage. Its one uncovered line block is the default arm of the bus
-state machine in both. The workload's power fell by 0.5 mW because the
-workload run's activity changed with the patched RTL, not the layout.
+state machine in both. The power and drop differ from release 1.0's because
+the workload run's activity changed with the testbench, not the layout: the
+sign-off on the working build, with the first version of the case, read
+54.07 mW and 1.240% and 1.216%. The figures of release 1.1 here are from
+its sign-off at 3cdacbb.
 
 Release 1.1 run
 ---------------
@@ -166,8 +169,8 @@ Release 1.1 run
        clone after a fast-forward pull and ``make eco1-src``
      - 3cdacbb
      - 2026-12-23T21:39:26Z
-     - @ECO_WALL@
-     - @ECO_FULL@
+     - 26 min
+     - SIGNOFF PASS prs_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 A first start at aff6737, 22 minutes before phase 1, was stopped to make
 the first sign-off of the new configuration record its figures. Commit

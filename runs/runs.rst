@@ -187,8 +187,9 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - functional ECO
    * - release 1.1 run: ``make signoff SIGNOFF_ECO1_ARGS=--record`` from a
        clean checkout, release 1.0 stages reused by content
-     - @COMMIT@
-     - both databases; @VERDICTS@
+     - d1f7884, and 3cdacbb for release 1.1's sign-off
+     - both databases; SIGNOFF PASS prs (29 passed) and SIGNOFF PASS
+       prs_eco1 (29 passed, recorded); own checks pass but for the size count
      - +10.6
      - 0
      - +7.5 at FF
