@@ -187,9 +187,11 @@ stream = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_L
 	  -rd tech_file=$(dir $(1))klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 
 # Everything from a clean checkout to GDS, release 1.0 and its ECO, then
-# both sign-offs and the project's own checks on both databases, side by
-# side. The checks' output follows sign-off's. Everything runs to the end
-# (make -k for the own checks), and the target fails if anything failed.
+# both sign-offs and the project's own checks on both databases. A whole
+# sign-off peaks near 30 GB, so the two run one after the other, each with
+# its database's own checks beside it (make -k); two side by side with the
+# checks were killed by the out-of-memory handler on the 48 GB machine.
+# Everything runs to the end, and the target fails if anything failed.
 SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
 SIGNOFF_ECO1_OUT ?= build/signoff/$(DESIGN)_eco1
 SIGNOFF_ARGS ?=
@@ -201,12 +203,10 @@ ECO1_CHECKS = FINAL_DB=$(ECO1)/9_eco SCAN_CHAINS=$(RELEASED)/scan_chains.json \
 signoff: eco1 views
 	@mkdir -p $(LOGS); status=0; \
 	$(MAKE) -k checks-database SCAN_STAGE=final > $(LOGS)/checks_final.log 2>&1 & checks=$$!; \
-	$(MAKE) -k checks SCAN_STAGE=final $(ECO1_CHECKS) > $(LOGS)/checks_eco1.log 2>&1 & checks_eco1=$$!; \
-	signoff run signoff/prs_eco1.toml --out $(SIGNOFF_ECO1_OUT) $(SIGNOFF_ECO1_ARGS) > $(LOGS)/signoff_eco1.log 2>&1 & eco1=$$!; \
 	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	wait $$eco1 || status=1; \
-	echo "sign-off of the ECO, from $(LOGS)/signoff_eco1.log:"; cat $(LOGS)/signoff_eco1.log; \
 	wait $$checks || { status=1; echo "own checks of release 1.0: FAILED"; }; \
+	$(MAKE) -k checks SCAN_STAGE=final $(ECO1_CHECKS) > $(LOGS)/checks_eco1.log 2>&1 & checks_eco1=$$!; \
+	signoff run signoff/prs_eco1.toml --out $(SIGNOFF_ECO1_OUT) $(SIGNOFF_ECO1_ARGS) || status=1; \
 	wait $$checks_eco1 || { status=1; echo "own checks of the ECO: FAILED"; }; \
 	echo "own checks of release 1.0, from $(LOGS)/checks_final.log:"; cat $(LOGS)/checks_final.log; \
 	echo "own checks of the ECO, from $(LOGS)/checks_eco1.log:"; cat $(LOGS)/checks_eco1.log; \
