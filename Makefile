@@ -120,13 +120,14 @@ eco1: eco eco1-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1)/src/design.json
 	@$(MAKE) --no-print-directory eco1-stages BUILD=$(ECO1) RELEASED=$(BUILD)
 
-# The patched testbench on the released RTL: its new case must fail there.
+# The patched testbench on the released RTL: its two new cases must fail
+# there, and nothing else.
 eco1-test-release: eco1-src
 	$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --out $(ECO1)/src_release_rtl --release-rtl
 	-signoff run signoff/prs_eco1.toml -D source=$(ECO1)/src_release_rtl --only design,bench \
 	  --out build/signoff/$(DESIGN)_eco1_release_rtl
 	$(PYTHON) scripts/eco_test_release.py --report build/signoff/$(DESIGN)_eco1_release_rtl/report.json \
-	  --fails run/test=fabric_reset
+	  --fails run/test=fabric_reset run/test=core_reset
 
 eco1-copy:
 	$(call stage,eco1_src,$(BUILD)/src/design.json,$(ECO1_COPIED) $(ECO1_PATCH) scripts/eco_copy.py,$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --out $(BUILD)/src)

@@ -234,15 +234,18 @@ or flow run that covers it.
        ready, ends the CMD with ERROR and drops the request, but the core
        has already left reset and takes the request late, with DATA_LO
        rewritten meanwhile. The entry gets mixed data, and later OKAYs run
-       one command behind. Release 1.0 has the same fault. No failure was
-       found at 3.0 ns or faster (about 15,000 simulated orders).
+       one command behind. Release 1.0 has the same fault, and the first
+       patch of release 1.1 kept it.
      - serious outside the specified ``clk`` period
-     - Not fixed in release 1.1. The fix is to drop a raised request only on
-       its acknowledge, and to have the core answer a request that it finds
-       after its reset with an ERROR acknowledge. It changes both sides of
-       the crossing and the command timing in a core reset, so it needs its
-       own change and test. Listed in the integration notes.
-     - none yet (the review's own simulation)
+     - Once raised, the request falls only on the acknowledge. The core
+       acknowledges a request that it finds after its reset without carrying
+       it out, with core ready still low, and the bus side reads an
+       acknowledge that comes with core ready low as ERROR. The request is
+       cleared only while both resets are asserted (release 1.1, in the
+       same ECO).
+     - ``core_reset`` (14 cut commands with ``clk`` at 7.5 ns; fails on the
+       release 1.0 RTL and on the first 1.1 patch), gate simulation of both
+       netlists of release 1.1
    * - E3
      - A DATA write waits, ``hresetn`` is taken at the edge where the
        handshake closes, and the register takes the ``hwdata`` that the

@@ -495,6 +495,23 @@ Command errors
   one cut by a core reset leaves the tables partly cleared, and software
   repeats it.
 
+Command handshake and core reset
+  Once raised, the request falls only on the core's acknowledge, and the core
+  answers every request. One that it takes while ready is carried out and
+  acknowledged with its outcome. One that it finds high when it leaves reset
+  belongs to a command that the reset cut, and is acknowledged without being
+  carried out, with core ready still low. The bus side ends a command with
+  ERROR as soon as it sees core ready low, or at an acknowledge that comes
+  with core ready low. The request of such a command stays high until the
+  core has answered it, so a DATA write or the next CMD write that follows
+  waits until the core is out of reset and the handshake has closed. A core
+  reset therefore never lets a DATA write change the data of a command that
+  the core has yet to take, and every later command gets its own response.
+  Release 1.0 dropped the request as soon as it saw core ready low. After a
+  core reset of one or two cycles next to a CMD, with ``clk`` at 3.5 ns or
+  slower, the core could then take the request late, with DATA_LO already
+  rewritten, and later commands' responses ran one command behind.
+
 DATA writes
   The core copies DATA_HI and DATA_LO on the ``clk`` edge that takes a
   command's request, so the two registers must not change while a request
@@ -525,21 +542,26 @@ DATA writes
          before it and the handshake has closed, then OKAY. The command is
          carried out with the old data and the write's value is held for the
          next command.
-     * - during a core reset alone (``rst_n`` low, ``clk`` running)
-       - the core drops its acknowledge and core ready, the request falls
-         with the synchronized core ready, and the write completes within a
-         few cycles of each clock
-     * - after a core reset alone, or with the core in reset throughout
+     * - during a core reset alone (``rst_n`` low, ``clk`` running), with a
+         command's request open
+       - waits for as long as ``rst_n`` stays low. Once the core is out of
+         reset it answers the request without carrying it out, the handshake
+         closes within a few cycles of each clock, and the write completes
+         with OKAY
+     * - during or after a core reset alone with no request open, or with
+         the core in reset throughout
        - one wait state, OKAY, since the request and the acknowledge are low
      * - with ``clk`` stopped while a handshake is open
        - wait states for as long as ``clk`` stays stopped, exactly as a CMD
          write does. The bus resumes when ``clk`` runs again, and
          ``hresetn`` returns the slave to idle with the write not done.
 
-  The request and acknowledge flops are reset only through the core, so the
-  handshake is known closed only once ``clk`` has run with ``rst_n`` low.
-  Until then a DATA or CMD write can wait, so software resets the core, with
-  ``clk`` running, before its first DATA or CMD write.
+  The request can come up high at power-up. It is cleared while both resets
+  are asserted together, and otherwise the core answers it without carrying
+  it out once it leaves reset. The acknowledge is reset only by the core's
+  reset. Until the core has run out of reset with ``clk`` running, a DATA or
+  CMD write can therefore wait, so software resets the core, with ``clk``
+  running, before its first DATA or CMD write.
 
   A DATA write still waiting when ``hresetn`` is taken has no effect, unless
   the handshake closes at that same edge. The register then takes the
@@ -620,7 +642,10 @@ beat taken at e0 or e1 belongs to a packet in flight and is discarded.
   and starts with the next ``in_start`` beat. The builder's receiving end is
   reset by the same ``rst_n``, so it holds ``fld_credit`` low in reset and
   restarts empty. On the AHB side every command gets ERROR until the core is
-  ready again, and a command in progress gets ERROR as stated above.
+  ready again, and a command in progress gets ERROR as stated above. A DATA
+  or CMD write that follows a command cut by the reset waits until the core
+  has left reset and answered that command's request (see Command handshake
+  and core reset).
 
 ``hresetn`` alone
   The AHB-Lite slave returns to idle. From the edge of ``hclk`` after the one
