@@ -51,7 +51,7 @@ define stage
 endef
 
 .PHONY: all synth core-size floorplan pdn place-global place cts route finish extract eco signoff views \
-        eco1 eco1-src eco1-copy eco1-stages eco1-test-release \
+        eco1 eco1-src eco1-copy eco1-stages eco1-test-release eco1-handshake \
         early-ir ci-flow ci-checks check-floorplan check-floorplan-bad clean-stamps
 
 all: place
@@ -128,6 +128,15 @@ eco1-test-release: eco1-src
 	  --out build/signoff/$(DESIGN)_eco1_release_rtl
 	$(PYTHON) scripts/eco_test_release.py --report build/signoff/$(DESIGN)_eco1_release_rtl/report.json \
 	  --fails run/test=fabric_reset run/test=core_reset
+	$(PYTHON) scripts/check_handshake.py --rtl rtl --bench $(ECO1)/src/tests/handshake \
+	  --work $(ECO1)/handshake_release_rtl --seeds 5 --expect fail
+
+# The command crossing under random resets, clock stops and traffic, with
+# ideal synchronizers and with a model of their skew and metastability
+HANDSHAKE_SEEDS ?= 30
+eco1-handshake: eco1-src
+	$(PYTHON) scripts/check_handshake.py --rtl $(ECO1)/src/rtl --bench $(ECO1)/src/tests/handshake \
+	  --work $(ECO1)/handshake --seeds $(HANDSHAKE_SEEDS)
 
 eco1-copy:
 	$(call stage,eco1_src,$(BUILD)/src/design.json,$(ECO1_COPIED) $(ECO1_PATCH) scripts/eco_copy.py,$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --out $(BUILD)/src)
@@ -201,7 +210,7 @@ ECO1_CHECKS = FINAL_DB=$(ECO1)/9_eco SCAN_CHAINS=$(RELEASED)/scan_chains.json \
               SIZE_FLOORPLAN_DB=$(RELEASED)/2_floorplan.odb RESET_X_DESIGN=$(ECO1)/src/design.json \
               CHECKS=build/checks_eco1
 
-signoff: eco1 views
+signoff: eco1 views eco1-handshake
 	@mkdir -p $(LOGS); status=0; \
 	$(MAKE) -k checks-database SCAN_STAGE=final > $(LOGS)/checks_final.log 2>&1 & checks=$$!; \
 	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \

@@ -51,10 +51,34 @@ proc db_iterm {inst pin} {
 }
 
 # The net that a patch reference names: an existing driver's output net,
-# or a new net of the patch.
+# or a new net of the patch. An input port is read behind its chain of
+# port and hold buffers, as the rest of the logic reads it.
 proc patch_net {reference} {
   lassign $reference kind value
   set block [ord::get_db_block]
+  if {$kind eq "driver" && [lindex $value 0] eq "PORT"} {
+    set port [lindex $value 1]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "eco1: no port $port in the database"
+    }
+    set net [$bterm getNet]
+    while 1 {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} break
+      foreach iterm [[lindex $loads 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    return $net
+  }
   if {$kind eq "driver"} {
     lassign $value inst_name pin
     set net [[db_iterm [db_inst $inst_name] $pin] getNet]
@@ -222,6 +246,18 @@ proc endpoint_report {label} {
 endpoint_report "new cones placed, before legalisation"
 
 source flow/eco_finish.tcl
+
+# A register that synthesis now names after another kind of flop takes the
+# new name, so that the database's netlist and the patched netlist agree.
+# This comes last, because the legalisation above finds start cells by name.
+foreach rename $eco_renames {
+  lassign $rename old_name new_name
+  set inst [db_inst $old_name]
+  if {![$inst rename $new_name]} {
+    error "$eco_name: $old_name cannot be renamed $new_name"
+  }
+  puts "$eco_name: renamed $old_name $new_name"
+}
 
 write_db $build/9_eco.odb
 write_def $build/9_eco.def

@@ -264,6 +264,32 @@ def proved_equal(old, new, old_net, new_net):
     return values[0] == values[1]
 
 
+def rename_registers(old_cells, new_cells):
+    """Give a new register the old one's name where only the flop kind differs.
+
+    Synthesis names a register after its signal and the kind of flop that
+    it inferred, so a register whose reset or enable changed comes back with
+    a new suffix. It is the same cell on the same signal, so it keeps the
+    database's name for the comparison, and the database takes the new name.
+    """
+    def leaves(cells):
+        return {n for n, (m, _) in cells.items() if is_leaf(m) and not m.startswith("TIE")}
+
+    def base(name):
+        return re.sub(r"\$_[A-Z0-9_]+$", "", name)
+
+    old_only = leaves(old_cells) - leaves(new_cells)
+    new_only = leaves(new_cells) - leaves(old_cells)
+    renames = {}
+    for name in sorted(new_only):
+        matches = [old for old in old_only if base(old) == base(name)]
+        if len(matches) == 1 and old_cells[matches[0]][0] == new_cells[name][0]:
+            renames[matches[0]] = name
+    for old_name, new_name in renames.items():
+        new_cells[old_name] = new_cells.pop(new_name)
+    return renames
+
+
 def endpoints(cells, ports, outputs):
     points = {}
     for name, (master, pins) in cells.items():
@@ -296,6 +322,7 @@ def main():
     new_cells, new_ports = read_netlist(arguments.new, outputs)
     if old_ports != new_ports:
         sys.exit("eco_cones: the ports differ, which a functional ECO cannot change")
+    renames = rename_registers(old_cells, new_cells)
     old_driver = build_graph(old_cells, old_ports, outputs)
     new_driver = build_graph(new_cells, new_ports, outputs)
     old_signature = signatures(old_cells, old_driver, outputs, arguments.seed)
@@ -371,8 +398,11 @@ def main():
         return "{driver {{" + value[0] + "} " + value[1] + "}}"
 
     lines = [f"# Written by scripts/eco_cones.py from {arguments.old} and {arguments.new}",
-             f"# {len(changed)} endpoints changed, {len(gates)} new gates", "",
-             "set eco_endpoints {"]
+             f"# {len(changed)} endpoints changed, {len(gates)} new gates, {len(renames)} registers renamed", "",
+             "set eco_renames {"]
+    for old_name, new_name in sorted(renames.items()):
+        lines.append(f"  {{{{{old_name}}} {{{new_name}}}}}")
+    lines += ["}", "", "set eco_endpoints {"]
     for point in patch_points:
         lines.append(f"  {{{{{point['instance']}}} {point['pin']} {tcl(point['net'])}}}")
     lines += ["}", "", "set eco_gates {"]
@@ -385,6 +415,8 @@ def main():
         sys.exit("eco_cones: a name holds a brace, which the Tcl patch cannot quote")
     Path(arguments.patch).write_text(text)
     print(f"eco_cones: {len(changed)} endpoints changed, {len(gates)} new gates")
+    for old_name, new_name in sorted(renames.items()):
+        print(f"  register {old_name} renamed {new_name}")
     print(f"eco_cones: {len(unproved)} nets copied, because no existing net was proved equal: {' '.join(unproved)}")
     for point in patch_points:
         print(f"  endpoint {point['instance']}/{point['pin']} <- {json.dumps(point['net'])}")
