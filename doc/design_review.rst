@@ -7,9 +7,11 @@ implementation added F1 to F5, and release 1.1 added E1 and the rows E2 to
 E5 of its own review. That review worked the patched command interface
 through every order of a DATA write against a command, a fabric reset and
 a core reset, with ``clk`` from 1.0667 to 20 ns, in a zero-delay simulation
-of the AHB slave and the command side of the core. Each row gives the failing case, its
-severity, the fix now in the design, and the testbench run (``+test=NAME``)
-or flow run that covers it.
+of the AHB slave and the command side of the core. The fix of E2 had a
+review of its own (E6 to E12), with a random simulation of the two modules
+that became the command crossing stress bench (``make eco1-handshake``).
+Each row gives the failing case, its severity, the fix now in the design,
+and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -229,23 +231,22 @@ or flow run that covers it.
        ``make eco1-test-release``), gate simulation of both netlists of
        release 1.1
    * - E2
-     - A core reset of one or two cycles of ``clk`` next to a CMD, with
-       ``clk`` at 3.5 ns or slower. The bus side sees the stale low core
-       ready, ends the CMD with ERROR and drops the request, but the core
-       has already left reset and takes the request late, with DATA_LO
-       rewritten meanwhile. The entry gets mixed data, and later OKAYs run
-       one command behind. Release 1.0 has the same fault, and the first
-       patch of release 1.1 kept it.
-     - serious outside the specified ``clk`` period
-     - Once raised, the request falls only on the acknowledge. The core
-       acknowledges a request that it finds after its reset without carrying
-       it out, with core ready still low, and the bus side reads an
-       acknowledge that comes with core ready low as ERROR. The request is
-       cleared only while both resets are asserted (release 1.1, in the
-       same ECO).
+     - A core reset of one or two cycles of ``clk`` next to a CMD. The bus
+       side sees the stale low core ready, ends the CMD with ERROR and drops
+       the request, but the core has already left reset and takes the
+       request late, with DATA_LO rewritten meanwhile. The entry gets mixed
+       data, and later OKAYs run one command behind. Release 1.0 and the
+       first patch of release 1.1 have it. The ``core_reset`` run shows it
+       with ``clk`` at 7.5 ns, and the stress bench at every period from
+       1.0667 ns, with both resets in random orders.
+     - serious
+     - The request falls only on the acknowledge, and the acknowledge only
+       once the core has seen the request low, in reset or not. The core
+       answers a request that it finds after its reset with an ERROR
+       acknowledge and does not carry it out (release 1.1).
      - ``core_reset`` (14 cut commands with ``clk`` at 7.5 ns; fails on the
-       release 1.0 RTL and on the first 1.1 patch), gate simulation of both
-       netlists of release 1.1
+       release 1.0 RTL and on the first 1.1 patch), ``make eco1-handshake``,
+       gate simulation of both netlists of release 1.1
    * - E3
      - A DATA write waits, ``hresetn`` is taken at the edge where the
        handshake closes, and the register takes the ``hwdata`` that the
@@ -270,3 +271,63 @@ or flow run that covers it.
      - minor
      - Header corrected in the patch.
      - none needed
+   * - E6
+     - The first fix of E2 cleared the request while both resets were
+       asserted, to give it a value at power-up. A one-cycle ``hresetn``
+       taken while the synchronized core ready still showed a short core
+       reset dropped a request that the core, already out of reset, then
+       took. Its acknowledge closed the next command early, so OKAYs ran one
+       behind, and a bus could hang in WAIT_ACK. Seen at 1.0667 ns.
+     - serious
+     - No reset clears the request. A request that powers up high is
+       answered by the core as it leaves reset.
+     - ``make eco1-handshake`` (ideal synchronizers)
+   * - E7
+     - In the first fix a core reset cleared the acknowledge and core ready
+       on one edge. Through separate synchronizers the bus side could see
+       the acknowledge fall first, take the handshake for closed with the
+       core ready, and raise the next request, which the core then answered
+       as the cut one. Seen only with the synchronizer skew and
+       metastability model, in 1 to 11% of runs at each period.
+     - serious
+     - The acknowledge is kept through a core reset and falls only once the
+       core has seen the request low, so a reset never closes a handshake.
+     - ``make eco1-handshake`` (synchronizer model)
+   * - E8
+     - The first fix answered a stale request with the old ``cmd_error`` and
+       relied on the bus side seeing core ready low first. After a one-cycle
+       core reset at 1.0667 ns that margin is one ``clk`` period, against a
+       crossing bound of the same size. Found by reasoning.
+     - minor
+     - The answer to a stale request writes ``cmd_error`` high.
+     - ``make eco1-handshake``
+   * - E9
+     - ``cmd_error`` was written at an edge that also took the core reset,
+       with no acknowledge following.
+     - minor
+     - ``cmd_error`` and the acknowledge are written only out of reset.
+     - ``make eco1-handshake``
+   * - E10
+     - At power-up the request and acknowledge are unknown in a four-state
+       simulation and stay so, since no reset clears them.
+     - minor
+     - None in the design. The core answers any power-up value once it
+       leaves reset. The interface specification says so, and the stress
+       bench deposits each pair of values.
+     - ``make eco1-handshake`` (power-up runs), ``check-reset-x``
+   * - E11
+     - The specification still said that every command gets ERROR during a
+       core reset, and did not bound the wait of a DATA or CMD write behind
+       a command cut by a core reset.
+     - minor
+     - Specification corrected. Such a write waits for as long as ``rst_n``
+       stays low, and ``hresetn`` frees the bus but not the handshake.
+     - none for the text
+   * - E12
+     - When a stale answer closes, the acknowledge falls and core ready rises
+       on one edge, so a waiting CMD can see the handshake idle with core
+       ready still low and get ERROR. Found by reasoning.
+     - minor
+     - None. The command has no effect, as the specification allows for a
+       core that is not ready.
+     - none

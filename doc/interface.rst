@@ -496,21 +496,22 @@ Command errors
   repeats it.
 
 Command handshake and core reset
-  Once raised, the request falls only on the core's acknowledge, and the core
+  Once raised, the request falls only on the core's acknowledge, and the
+  acknowledge falls only once the core has seen the request low. A core
+  reset clears neither, so the handshake stays in step across it. The core
   answers every request. One that it takes while ready is carried out and
   acknowledged with its outcome. One that it finds high when it leaves reset
-  belongs to a command that the reset cut, and is acknowledged without being
-  carried out, with core ready still low. The bus side ends a command with
-  ERROR as soon as it sees core ready low, or at an acknowledge that comes
-  with core ready low. The request of such a command stays high until the
-  core has answered it, so a DATA write or the next CMD write that follows
-  waits until the core is out of reset and the handshake has closed. A core
-  reset therefore never lets a DATA write change the data of a command that
-  the core has yet to take, and every later command gets its own response.
-  Release 1.0 dropped the request as soon as it saw core ready low. After a
-  core reset of one or two cycles next to a CMD, with ``clk`` at 3.5 ns or
-  slower, the core could then take the request late, with DATA_LO already
-  rewritten, and later commands' responses ran one command behind.
+  belongs to a command that the reset cut, and is acknowledged with ERROR
+  without being carried out. The bus side ends a command with ERROR as soon
+  as it sees core ready low. The request of such a command stays high until
+  the core has answered it, so a DATA write or the next CMD write that
+  follows waits until the core is out of reset and the handshake has
+  closed. A core reset therefore never lets a DATA write change the data of
+  a command that the core has yet to take, and every later command gets its
+  own response. Release 1.0 dropped the request as soon as it saw core ready
+  low. After a core reset of one or two cycles next to a CMD, the core could
+  then take the request late, with DATA_LO already rewritten, and later
+  commands' responses ran one command behind.
 
 DATA writes
   The core copies DATA_HI and DATA_LO on the ``clk`` edge that takes a
@@ -545,9 +546,10 @@ DATA writes
      * - during a core reset alone (``rst_n`` low, ``clk`` running), with a
          command's request open
        - waits for as long as ``rst_n`` stays low. Once the core is out of
-         reset it answers the request without carrying it out, the handshake
-         closes within a few cycles of each clock, and the write completes
-         with OKAY
+         reset it answers the request, with ERROR unless it had already
+         acknowledged it, the handshake closes within a few cycles of each
+         clock, and the write completes with OKAY. ``hresetn`` returns the
+         slave to idle with the write not done, and the handshake stays open
      * - during or after a core reset alone with no request open, or with
          the core in reset throughout
        - one wait state, OKAY, since the request and the acknowledge are low
@@ -556,12 +558,13 @@ DATA writes
          write does. The bus resumes when ``clk`` runs again, and
          ``hresetn`` returns the slave to idle with the write not done.
 
-  The request can come up high at power-up. It is cleared while both resets
-  are asserted together, and otherwise the core answers it without carrying
-  it out once it leaves reset. The acknowledge is reset only by the core's
-  reset. Until the core has run out of reset with ``clk`` running, a DATA or
-  CMD write can therefore wait, so software resets the core, with ``clk``
-  running, before its first DATA or CMD write.
+  The request and the acknowledge have no reset and can come up high at
+  power-up. A high acknowledge falls once the core sees the request low, and
+  a high request is answered by the core, without being carried out, once it
+  leaves reset. Until the core has run out of reset with ``clk`` running, a
+  DATA or CMD write can therefore wait, so software resets the core, with
+  ``clk`` running, before its first DATA or CMD write. In a four-state
+  simulation both flops stay unknown until a test deposits a value.
 
   A DATA write still waiting when ``hresetn`` is taken has no effect, unless
   the handshake closes at that same edge. The register then takes the
@@ -641,11 +644,11 @@ beat taken at e0 or e1 belongs to a packet in flight and is discarded.
   buffers keep their contents. After the reset the ingress takes beats again
   and starts with the next ``in_start`` beat. The builder's receiving end is
   reset by the same ``rst_n``, so it holds ``fld_credit`` low in reset and
-  restarts empty. On the AHB side every command gets ERROR until the core is
-  ready again, and a command in progress gets ERROR as stated above. A DATA
-  or CMD write that follows a command cut by the reset waits until the core
-  has left reset and answered that command's request (see Command handshake
-  and core reset).
+  restarts empty. On the AHB side a command in progress gets ERROR as stated
+  above. A DATA or CMD write that follows a command cut by the reset waits
+  until the core has left reset and answered that command's request (see
+  Command handshake and core reset), for as long as ``rst_n`` stays low. With
+  no request open, every command gets ERROR until the core is ready again.
 
 ``hresetn`` alone
   The AHB-Lite slave returns to idle. From the edge of ``hclk`` after the one
