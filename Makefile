@@ -144,6 +144,7 @@ eco1-copy:
 eco1-stages:
 	$(call stage,eco1_patch,$(BUILD)/eco1_patch.tcl,$(RELEASED)/1_synth.v $(BUILD)/1_synth.v $(RELEASED)/8_eco.odb flow/list_instances.tcl scripts/eco_cones.py,INSTANCES_DB=$(RELEASED)/8_eco.odb INSTANCES_TXT=$(BUILD)/instances.txt $(RUN_TCL) flow/list_instances.tcl && $(PYTHON) scripts/eco_cones.py --old $(RELEASED)/1_synth.v --new $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY) --instances $(BUILD)/instances.txt --patch $(BUILD)/eco1_patch.tcl)
 	$(call stage,9_eco,$(BUILD)/9_eco.odb $(BUILD)/9_eco.def $(BUILD)/9_eco.v,$(RELEASED)/8_eco.odb $(RELEASED)/8_eco.spef $(BUILD)/eco1_patch.tcl flow/eco_patch.tcl flow/eco_finish.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),ECO_START=$(RELEASED)/8_eco.odb ECO_SPEF=$(RELEASED)/8_eco.spef ECO_PATCH=$(BUILD)/eco1_patch.tcl $(RUN_TCL) flow/eco_patch.tcl)
+	$(call stage,eco1_chains,$(BUILD)/scan_chains.json,$(RELEASED)/scan_chains.json $(BUILD)/eco1_patch.tcl scripts/eco_chains.py,$(PYTHON) scripts/eco_chains.py --chains $(RELEASED)/scan_chains.json --patch $(BUILD)/eco1_patch.tcl --out $(BUILD)/scan_chains.json)
 	$(call stage,9_spef,$(BUILD)/9_eco.spef,$(BUILD)/9_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=9_eco $(RUN_TCL) flow/extract.tcl)
 	$(call stage,9_gds,$(BUILD)/9_eco.gds,$(BUILD)/9_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/9_eco.def,$(BUILD)/9_eco.gds))
 	$(call stage,9_image,$(BUILD)/final_eco1.png,$(BUILD)/9_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/9_eco.def $(BUILD)/final_eco1.png $(IMAGE_LEFS))
@@ -173,7 +174,7 @@ views: eco1
 	@mkdir -p $(VIEWS)/constraints $(VIEWS)/grid
 	cp $(FINAL).gds $(VIEWS)/prs.gds
 	cp $(FINAL).spef $(VIEWS)/prs.spef
-	cp $(RELEASED)/scan_chains.json $(VIEWS)/
+	cp $(ECO1)/scan_chains.json $(VIEWS)/
 	cp $(MODE_SDC) $(VIEWS)/constraints/
 	cp --parents flow/pdn.tcl flow/prs/pdn.tcl $(VIEWS)/grid/
 
@@ -206,7 +207,7 @@ SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
 SIGNOFF_ECO1_OUT ?= build/signoff/$(DESIGN)_eco1
 SIGNOFF_ARGS ?=
 SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
-ECO1_CHECKS = FINAL_DB=$(ECO1)/9_eco SCAN_CHAINS=$(RELEASED)/scan_chains.json \
+ECO1_CHECKS = FINAL_DB=$(ECO1)/9_eco SCAN_CHAINS=$(ECO1)/scan_chains.json \
               SIZE_FLOORPLAN_DB=$(RELEASED)/2_floorplan.odb RESET_X_DESIGN=$(ECO1)/src/design.json \
               CHECKS=build/checks_eco1
 

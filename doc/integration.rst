@@ -168,10 +168,12 @@ port accepts a transfer while the logic behind it is in reset.
        credit counters (to 8), the stash (empty), START, a running memory
        BIST (stops with done low). Way banks, action tables and header
        buffers keep their contents.
-     - ``in_ready`` and ``fld_valid`` low from e1. Every AHB-Lite command
-       gets ERROR until STATUS shows the core ready, and a command in
-       progress ends in ERROR, having reached both engines' copies or
-       neither.
+     - ``in_ready`` and ``fld_valid`` low from e1. A command in progress
+       ends in ERROR, having reached both engines' copies or neither, and
+       its handshake stays open until the core, out of reset, has answered
+       it. A DATA or CMD write meanwhile waits, for as long as ``rst_n``
+       stays low. With no handshake open, every command gets ERROR until
+       STATUS shows the core ready.
    * - ``hresetn`` alone
      - the AHB-Lite slave, to idle. The command request and the held
        command registers are not reset, so a command already raised is
@@ -852,12 +854,14 @@ Known limits of this release
   The placed-cell
   count is 26.3% over the specification's estimate of 50,000, which the plan
   corrects; it changes nothing at the block's boundary.
-* A core reset of one or two ``clk`` cycles close to a table command can
-  leave the command handshake out of step when ``clk`` runs at 3.5 ns or
-  slower, so that a command is carried out with data written after it
-  (design review E2). At the specified 1.0667 ns no such order was found.
-  The chip must not run ``clk`` slower than 3 ns while it resets the core
-  and loads tables.
+* A DATA or CMD write that follows a command cut by a core reset waits for
+  as long as ``rst_n`` stays low (design review E11). ``hresetn`` frees the
+  bus but leaves the handshake open, so the chip must not hold the core in
+  reset while software writes tables.
+* The command request and acknowledge have no reset. In a four-state
+  simulation they stay unknown after power-up until a value is deposited
+  (design review E10), although in silicon the core answers either value
+  once it leaves reset.
 * A DATA write that is cut by ``hresetn`` at the edge where its handshake
   closes takes the ``hwdata`` that the master drives there (design review
   E3). Software writes DATA_LO and DATA_HI again after a fabric reset.

@@ -225,6 +225,60 @@ if {[dict size $placed] < [llength $new_insts]} {
   error "$eco_name: [expr {[llength $new_insts] - [dict size $placed]}] new cells have no placed neighbour"
 }
 
+# A new gate that reads a buffered signal, such as the core reset, takes
+# the copy whose driver is nearest, rather than loading the root of the
+# buffer tree across the die.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set i 0} {$i < [llength $copies]} {incr i} {
+    foreach iterm [[lindex $copies $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend copies [$output getNet]
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+foreach inst $new_insts {
+  lassign [cell_centre $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![dict exists $eco_before [$driver getName]]} continue
+    set best $net
+    lassign [cell_centre $driver] dx dy
+    set best_distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    foreach copy [lrange [buffered_copies $net] 1 end] {
+      lassign [cell_centre [net_driver $copy]] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      puts "$eco_name: [$inst getName]/[[$iterm getMTerm] getName] reads [$best getName] in place of [$net getName]"
+    }
+  }
+}
+
 # Timing of the changed endpoints, with the start database's parasitics
 # on every net that was there before
 proc endpoint_report {label} {
