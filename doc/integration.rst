@@ -808,9 +808,10 @@ Final figures
 -------------
 
 These are the figures of the database that is handed over, release 1.1's
-ECO on release 1.0 (``9_eco``), from release 1.1's sign-off in a clean
-checkout at commit 3cdacbb. The ECO changed five endpoints of
-the AHB slave and left every other figure of release 1.0 within 0.5%.
+ECO on release 1.0 (``9_eco``), from release 1.1's sign-off in the release
+run from a clean checkout, at commit 876059e. The ECO changed ten endpoints
+of the AHB slave and the core's command handler and left every other figure
+of release 1.0 within 0.5%.
 
 .. list-table::
    :header-rows: 1
@@ -822,7 +823,7 @@ the AHB slave and left every other figure of release 1.0 within 0.5%.
      - +10.6 ps at SS
      - 0
    * - hold WNS at SS, TT and FF
-     - +9.9 ps at SS, +15.5 at TT, +7.5 at FF
+     - +9.9 ps at SS, +15.4 at TT, +7.5 at FF
      - 0
    * - port register skew, ``clk``
      - 44.1 ps at SS, the worst of 574
@@ -843,7 +844,7 @@ the AHB slave and left every other figure of release 1.0 within 0.5%.
      - 54.34 mW, of which 37.13 mW in the macros (estimate)
      -
    * - placed standard cells
-     - 63,172
+     - 63,173
      -
 
 Known limits of this release

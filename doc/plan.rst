@@ -507,14 +507,13 @@ that rests on them is an estimate as well.
 Static IR results
 ~~~~~~~~~~~~~~~~~
 
-These results come from a whole sign-off run of the hand-off database,
-release 1.1's ECO (``build/signoff/prs_eco1_dry``, commit aff6737, on a
-``9_eco.odb`` with the same sha256 as the release 1.1 run's). The run loads
-every cell with its power at the workload and every macro with the load of
-the table above, 54.1 mW in all at SS, and feeds each rail only at its six
-landing areas. Release 1.0's database read 1.242% and 1.220%, and release
-1.1's sign-off at commit 3cdacbb, whose testbench changed the workload's
-activity, reads 1.250% and 1.224%.
+These results come from release 1.1's sign-off of the hand-off database in
+the release run (``build/signoff/prs_eco1``, commit 876059e, database
+``9_eco``). The run loads every cell with its power at the workload and
+every macro with the load of the table above, 54.3 mW in all at SS, and
+feeds each rail only at its six landing areas. Release 1.0's database read
+1.242% and 1.220% in the same release run, with its own testbench's
+activity.
 
 .. list-table::
    :header-rows: 1
@@ -524,12 +523,12 @@ activity, reads 1.250% and 1.224%.
      - at 1.25 times the peak load
      - limit at 1.25 times
    * - VDD
-     - 1.240% (7.81 mV)
-     - 1.550%
+     - 1.250% (7.87 mV)
+     - 1.562%
      - 3%
    * - VSS
-     - 1.216% (7.66 mV)
-     - 1.520%
+     - 1.224% (7.71 mV)
+     - 1.530%
      - 3%
 
 Both rails are within the limit with about half of it to spare, and the
@@ -550,43 +549,43 @@ standard cells see about half that drop.
      - ``u_eng1.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 86.04
-     - 7.81 mV (1.240%)
+     - 7.87 mV (1.250%)
    * - VDD
      - ``u_eng0.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 59.28
-     - 7.76 mV (1.232%)
+     - 7.82 mV (1.242%)
    * - VDD
      - ``u_eng0.u_hdrbuf.u_sram.u_macro``
      - ``fakeram7_64x256``
      - 18.79, 25.63
-     - 4.35 mV (0.690%)
+     - 4.35 mV (0.691%)
    * - VDD
      - ``u_eng1_u_action_u_sram_u_macro_clkbuf``, the worst cell
      - ``BUFx8_ASAP7_75t_L``
      - 209.79, 83.43
-     - 3.86 mV (0.613%)
+     - 3.92 mV (0.622%)
    * - VSS
      - ``u_eng0.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 58.90
-     - 7.66 mV (1.216%)
+     - 7.71 mV (1.224%)
    * - VSS
      - ``u_eng1.u_action.u_sram.u_macro``
      - ``fakeram7_64x28``
      - 219.75, 86.42
-     - 7.64 mV (1.213%)
+     - 7.70 mV (1.222%)
    * - VSS
      - ``output12184``, the worst cell
      - ``BUFx2_ASAP7_75t_L``
      - 226.83, 94.50
-     - 4.17 mV (0.662%)
+     - 4.24 mV (0.673%)
 
 .. figure:: images/ir_VDD.png
    :width: 480
 
    VDD drop at the peak load, from the same sign-off run of the hand-off
-   database (commit aff6737). Each square is the worst pin drop within 1 um,
+   database (commit 876059e). Each square is the worst pin drop within 1 um,
    on a scale from 0 mV (dark) to 8 mV (yellow) with a tick every 1 mV.
    Macro pins are the squares with a black edge, the white outlines are the
    VDD landing areas, and grey has no cell pin (the macros). Drawn by
@@ -604,8 +603,8 @@ The run reports the drop only at the pins. To split it along the path,
 database, with the loads and layer resistances that the run's own script
 records, and writes it as SPICE. ``scripts/ir_results.py`` solves it and
 finds the drop at M8 and at M5 above every pin, as the early IR run does on
-the floorplan. The solved drop agrees with the run's own at all 433,548 pins
-within 0.8 uV, so the split is that of the network that the sign-off run
+the floorplan. The solved drop agrees with the run's own at all 433,541 pins
+within 0.9 uV, so the split is that of the network that the sign-off run
 solved.
 
 .. list-table::
@@ -616,11 +615,11 @@ solved.
      - VSS
      - budget
    * - bumps to M8 (M9, M8 and their vias)
-     - 0.620%
-     - 0.622%
+     - 0.630%
+     - 0.631%
      - 1.0%
    * - M8 to M5 (V7, M7 to M5 and their vias)
-     - 0.455%
+     - 0.454%
      - 0.403%
      - 1.0%
    * - M5 to the cell pins (M2, M1 and the lower vias)
@@ -628,26 +627,26 @@ solved.
      - 0.156%
      - 0.2%
    * - bumps to the worst cell pin
-     - 0.647%
-     - 0.662%
+     - 0.656%
+     - 0.673%
      - 2.2%
    * - bumps to the worst macro pin
-     - 1.240%
-     - 1.216%
+     - 1.250%
+     - 1.224%
      - 2.2%
 
 Every part of the standard cells' path is within its budget. The action
 tables take a different path at the bottom, from the M5 straps through
 M4 to M5 vias into their own M4 pins, and that last step is 0.376% on VDD
-(0.620% to M8, 0.244% from M8 to M5) and 0.300% on VSS (0.595% and
+(0.630% to M8, 0.244% from M8 to M5) and 0.300% on VSS (0.604% and
 0.320%). It is above the 0.2% given to the rails, and their whole drop
 stays within the 2.2% of the three parts together, which leaves the 0.2%
 held back untouched. The figures here are rebuilt from a sign-off run's
 output folder with one openroad session a rail and the script::
 
-    IR_NET=VDD IR_DB=build/prs_eco1/9_eco.odb IR_RUN=build/signoff/prs_eco1_dry \
+    IR_NET=VDD IR_DB=build/prs_eco1/9_eco.odb IR_RUN=build/signoff/prs_eco1 \
       IR_OUT=build/prs_eco1/ir IR_SUPPLY_MV=630 openroad -no_init -exit scripts/ir_network.tcl
-    python3 scripts/ir_results.py --run build/signoff/prs_eco1_dry --network build/prs_eco1/ir --images doc/images
+    python3 scripts/ir_results.py --run build/signoff/prs_eco1 --network build/prs_eco1/ir --images doc/images
 
 with ``IR_NET=VSS`` for the second rail and ``IR_DB`` the database that the
 run read.

@@ -197,3 +197,27 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 0 router markers; routing, lvs and drc pass
      - 9,924 cells, 63,172 placed
      - functional ECO
+   * - release 1.1 handshake fix, ECO development run on the working build
+     - 72aa5b7
+     - ``9_eco``; frozen and goals pass (30 cells added, 24 removed, 120
+       nets rerouted)
+     - +10.6
+     - 0
+     - +7.5 at FF
+     -
+     - 0 router markers
+     - 29 gates added, 23 swept
+     - handshake ECO
+   * - release run: ``make signoff SIGNOFF_ECO1_ARGS=--record`` from an
+       empty folder in a fresh clone, in three phases
+     - 5e302cb, 72aa5b7, then 876059e
+     - both databases; SIGNOFF PASS prs (29 passed) and SIGNOFF PASS
+       prs_eco1 (29 passed, recorded); own checks pass but for the size
+       count
+     - +10.6
+     - 0
+     - +7.5 at FF
+     -
+     - 0 router markers; routing, lvs and drc pass
+     - 9,924 cells, 63,173 placed
+     - handshake ECO

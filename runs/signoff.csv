@@ -16,7 +16,7 @@ prs,timed_endpoints,81984
 prs,wire_length_um,656509
 prs_eco1,bench_loop_cycles,4
 prs_eco1,bench_transitions_per_cycle,2
-prs_eco1,cell_area_um2,9923.7
+prs_eco1,cell_area_um2,9923.88
 prs_eco1,core_area_um2,31638.1
 prs_eco1,die_area_um2,33236.1
 prs_eco1,excepted_endpoints,606
@@ -24,8 +24,8 @@ prs_eco1,exceptions,10
 prs_eco1,hold_slack_ns,0.007535
 prs_eco1,max_delays_ns,1.06667
 prs_eco1,period_ns,1.06667
-prs_eco1,power_mw,54.3395
+prs_eco1,power_mw,54.3409
 prs_eco1,setup_slack_ns,0.010588
-prs_eco1,synth_cells,54528
+prs_eco1,synth_cells,54278
 prs_eco1,timed_endpoints,81984
-prs_eco1,wire_length_um,656577
+prs_eco1,wire_length_um,657328
