@@ -178,6 +178,87 @@ views: eco1
 	cp $(MODE_SDC) $(VIEWS)/constraints/
 	cp --parents flow/pdn.tcl flow/prs/pdn.tcl $(VIEWS)/grid/
 
+# Release 1.2: release 1.1's logic, placed, clocked and routed anew inside
+# the released outline, pins, macros and grid. It starts from release 1.1's
+# synthesis, and its settings are files of their own, so that the stages of
+# releases 1.0 and 1.1 keep their inputs.
+R12          ?= build/$(DESIGN)_r12
+R12_PINS     := flow/r12/released_pins.txt
+R12_SETTINGS  = $(SETTINGS) flow/r12/settings.tcl
+
+r12-synth: eco1-src
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1)/src/design.json
+
+r12-floorplan: r12-synth
+	@$(MAKE) --no-print-directory r12-stages-floorplan BUILD=$(R12)
+
+r12-place-global: r12-synth
+	@$(MAKE) --no-print-directory r12-stages-place-global BUILD=$(R12)
+
+r12-place: r12-synth
+	@$(MAKE) --no-print-directory r12-stages-place BUILD=$(R12)
+
+r12-cts: r12-synth
+	@$(MAKE) --no-print-directory r12-stages-cts BUILD=$(R12)
+
+r12-route: r12-synth
+	@$(MAKE) --no-print-directory r12-stages-route BUILD=$(R12)
+
+r12-stages-floorplan:
+	$(call stage,2_floorplan,$(BUILD)/2_floorplan.odb,$(ECO1)/1_synth.v $(R12_PINS) flow/r12/floorplan.tcl flow/prs/floorplan.tcl flow/scan.tcl $(SDC) $(R12_SETTINGS),R12_NETLIST=$(ECO1)/1_synth.v R12_PINS=$(R12_PINS) $(RUN_TCL) flow/r12/floorplan.tcl)
+	$(call stage,3_pdn,$(BUILD)/3_pdn.odb,$(BUILD)/2_floorplan.odb flow/pdn.tcl flow/prs/pdn.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/pdn.tcl)
+
+r12-stages-place-global: r12-stages-floorplan
+	$(call stage,4_1_global,$(BUILD)/4_1_global.odb $(BUILD)/scan_chains_placed.json,$(BUILD)/3_pdn.odb flow/r12/place_global.tcl flow/r12/regions.tcl flow/scan.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/place_global.tcl && cp $(BUILD)/scan_chains.json $(BUILD)/scan_chains_placed.json)
+
+r12-stages-place: r12-stages-place-global
+	$(call stage,4_place,$(BUILD)/4_place.odb,$(BUILD)/4_1_global.odb flow/r12/place.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/place.tcl)
+	$(call stage,4_place_image,$(BUILD)/place.png,$(BUILD)/4_place.odb flow/image.tcl scripts/layout_image.py,$(RUN_TCL) flow/image.tcl && $(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/4_place.def $(BUILD)/place.png $(IMAGE_LEFS))
+
+r12-stages-cts: r12-stages-place
+	$(call stage,5_0_tree,$(BUILD)/5_0_tree.odb $(BUILD)/scan_chains_tree.json,$(BUILD)/4_place.odb $(BUILD)/scan_chains_placed.json flow/r12/cts_tree.tcl flow/scan.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts_tree.tcl)
+	$(call stage,5_1_cts,$(BUILD)/5_1_cts.odb,$(BUILD)/5_0_tree.odb flow/r12/cts.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts.tcl)
+
+r12-stages-route: r12-stages-cts
+	$(call stage,5_2_route,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def,$(BUILD)/5_1_cts.odb flow/r12/route.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/route.tcl)
+
+r12-finish: r12-synth
+	@$(MAKE) --no-print-directory r12-stages-finish BUILD=$(R12)
+
+r12-stages-finish: r12-stages-route
+	$(call stage,6_final,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v,$(BUILD)/5_2_route.odb flow/finish.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/finish.tcl)
+	$(call stage,6_spef,$(BUILD)/6_final.spef,$(BUILD)/6_final.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=6_final $(RUN_TCL) flow/extract.tcl)
+	$(call stage,6_gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/6_final.def,$(BUILD)/6_final.gds))
+	$(call stage,6_image,$(BUILD)/final.png,$(BUILD)/6_final.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/6_final.def $(BUILD)/final.png $(IMAGE_LEFS))
+
+# Clock tree figures of a 1.2 database: TREE_STAGE=5_1_cts on placement
+# parasitics, or a routed stage with its extraction
+TREE_STAGE ?= 5_1_cts
+r12-tree-report:
+	BUILD_DIR=$(R12) TREE_DB=$(R12)/$(TREE_STAGE).odb $(if $(wildcard $(R12)/$(TREE_STAGE).spef),TREE_SPEF=$(R12)/$(TREE_STAGE).spef) \
+	  $(RUN_TCL) flow/report_tree.tcl | grep '^tree:' | tee $(R12)/reports/tree_$(TREE_STAGE).rpt
+
+# Outline, macros and supply wires of the 1.2 database against release 1.1's
+R12_FINAL ?= 6_final
+r12-check-abstract:
+	@mkdir -p $(R12)/logs
+	ABSTRACT_DB=$(ECO1)/9_eco.odb ABSTRACT_TXT=$(R12)/abstract_released.txt $(RUN_TCL) flow/r12/abstract_facts.tcl > $(R12)/logs/abstract_released.log 2>&1
+	ABSTRACT_DB=$(R12)/$(R12_FINAL).odb ABSTRACT_TXT=$(R12)/abstract_final.txt $(RUN_TCL) flow/r12/abstract_facts.tcl > $(R12)/logs/abstract_final.log 2>&1
+	$(PYTHON) scripts/check_abstract.py --released $(R12)/abstract_released.txt --new $(R12)/abstract_final.txt
+
+r12-check-abstract-bad:
+	$(call reject,check-abstract,$(wildcard tests/layout_cases/abstract_bad_*.json),$(PYTHON) scripts/check_abstract.py --case $$case)
+
+# The released pin shapes, written from release 1.1's database; make
+# r12-pins-check compares the committed list with a new one.
+r12-pins: eco1
+	PINS_DB=$(ECO1)/9_eco.odb PINS_TXT=$(R12_PINS) $(RUN_TCL) flow/r12/pins.tcl
+
+r12-pins-check: eco1
+	@mkdir -p $(R12)
+	@PINS_DB=$(ECO1)/9_eco.odb PINS_TXT=$(R12)/released_pins.txt $(RUN_TCL) flow/r12/pins.tcl > /dev/null
+	@cmp $(R12_PINS) $(R12)/released_pins.txt && echo "r12-pins-check: the committed pin list is release 1.1's"
+
 # GDS from a DEF with KLayout, the kit's .lyt and the cells' GDS. The .lyt
 # names its LEFs relative to the DEF's folder, so one is written beside
 # each DEF: from elsewhere the signal vias are silently lost. The SRAMs

@@ -438,6 +438,235 @@ read compare in 32-bit groups (Memories, above), because the header buffer's
 compare missed setup by 69 ps at SS on the second routed database. It adds
 34 flops and changes no port or functional path.
 
+Release 1.2 implementation
+--------------------------
+
+Release 1.2 places, clocks and routes release 1.1's logic again inside the
+released outline, pins, macros and grid. The netlist is release 1.1's
+synthesis, so nothing changes at the ports or in the function. What changes is
+where the window rows sit, the order of the scan chains, the clock tree, the
+hold and slew repair and the flavour of cells with slack. The settings are in
+``flow/r12/settings.tcl`` and the stages in ``flow/r12/``, so the stages of
+releases 1.0 and 1.1 keep their inputs.
+
+Release 1.1 shows where its clock tree and hold buffers came from (clock tree
+record, size record):
+
+* Each engine's eight window rows (256 flops and a clock gate each) were
+  spread over the same 97 x 58 um between the header buffer and the east
+  side of the first bank pair, wrapped round both banks of the pair. A 25 um
+  leaf cluster then found few flops of its own row, so leaves averaged 8.7
+  sinks, and a row's subtree spread by up to 156 ps where it ran round a bank.
+* The tree had 10 to 15 cells from the ``clk`` pin to a flop. The port wire
+  took five repeaters from ``repair_clock_nets``, balancing added levels in
+  front of the clock gates, and 708 dummy loads balanced the leaves'
+  capacitance. Of the 2,401 clock cells, 1,456 were leaves and 708 were
+  dummy loads.
+* A chain stitched in serpentine order within a clock gate's flops crossed
+  between leaves every few flops, and 1,728 hold buffers served only scan
+  inputs.
+
+Window rows
+~~~~~~~~~~~
+
+Each window row gets a region of 247.5 um2. A row's 256 scan flops and its
+clock gate take 93.6 um2, so they fill 38% of it, and the rest is left for
+the context and load muxes that the placer pulls in (the regions are
+inclusive). The band between the header buffer and the first bank is 22.5 um
+wide (37.4 to 59.9 um, each side kept 2 um clear of the macros) and 44.3 um
+high up to the bank's top edge plus halo, so it takes the four row-0 regions
+of an engine, 22.5 x 11.1 um each, one over the other. The four row-1 regions
+run east from the header buffer between the banks' top edge and the centre
+band, 15.5 x 15.9 um each, from 37.4 to 99.6 um. Engine 1 is the mirror
+image. A row therefore lies on one side of its bank pair, and the four
+contexts' copies of a row lie side by side, so that each bit of the 4:1
+context mux takes its inputs from four regions within about 35 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - size (um)
+     - flop share
+   * - row 0, contexts 0 to 3 (each)
+     - 257
+     - 22.5 x 11.07
+     - 38%
+   * - row 1, contexts 0 to 3 (each)
+     - 257
+     - 15.54 x 15.93
+     - 38%
+
+Global placement diverges on this version of the placer once regions are in
+the database (GPL-0305). The rows are therefore placed in two passes: a
+timing-driven global placement of everything, then each row's cells moved
+into its region with their relative layout scaled down and held there while
+a second pass, started from the first pass's positions, places the rest of
+the logic round them. The regions are then written for the legalizer and
+every later placement step.
+
+Clock tree
+~~~~~~~~~~
+
+The leaves are ``BUFx8`` with clusters of at most 30 sinks within 20 um. A
+cluster inside a row region is about 5 x 5 um, so a leaf drives 30 clock
+pins of 0.49 fF and about 20 um of wire at 0.185 fF/um, 18.4 fF in all.
+``BUFx8`` drives that with about 26 ps of slew at TT and 38 ps at SS, which
+leaves room under the 60 ps limit for the wire's own RC at the far pins. The
+tree cells above the leaves are ``BUFx12`` and ``BUFx8``, the root a
+``BUFx16f``, and no dummy loads are inserted.
+
+The routed tree of release 1.1 ran 56% of its wire on M2 and M3 and only
+20% on M5 and above (leaf nets 70% on M2 and M3), so the tree builder's wire
+estimate is the one fitted to that extraction (0.0487 kOhm/um and
+0.185 fF/um, vias included) and not M5's 0.019 kOhm/um, which made every
+estimate of the tree short.
+
+Expected structure of the ``clk`` tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - count
+   * - leaves: window rows 16 x 9, ingress queues 8 x 9, header buffer slots
+       16 x 3, stash entries 16 x 3, extractor entries 36 x 2, match and
+       port gates 4 x 5, ungated registers 60
+     - about 480
+   * - levels above the leaves inside a gate's subtree (two, about four
+       cells a subtree), gate clusters and the top tree
+     - about 350
+   * - clock cells of ``clk`` and ``hclk`` in all
+     - about 850, against 2,401
+
+Latency at SS, counted stage by stage: the port wire to the root buffer
+(about 120 um) 40 ps, the root 35 ps, two levels of the top tree 80 ps, the
+clock gate 60 ps, two levels inside the gate's subtree 70 ps and the leaf
+40 ps, about 325 ps against 406 ps. The ungated registers get delay cells up
+to the gated branches' latency. The target of at most 300 ps needs a third
+of the port wire's delay back, which the first run measures before anything
+else is changed.
+
+The spread inside a gate group comes from the leaves' different distances
+to the gate. Inside a 250 um2 region a subtree's branches differ by a few
+micrometres, so a group's spread should fall from up to 156 ps to the
+leaves' own differences in load, about 10 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched after global placement as before, by clock gate.
+Once the tree is built, each chain keeps its head, its tail and the order of
+its clock-gate runs, and each run is put in leaf order: the leaf nearest the
+run's entry first, then the nearest next, each leaf's flops in serpentine
+order. A shift step then crosses between leaves about once a leaf, about
+480 times in all instead of every few flops.
+
+Hold
+~~~~
+
+Repair keeps a margin of 10 ps at SS and FF, with both corners loaded. FF
+binds everywhere. Sign-off reads hold 2 to 3 ps worse than the flow's
+estimate after routing (second ECO record), so 10 ps leaves the target of
++5 ps with room.
+
+*Scan neighbours.* At FF an ``SDFHx1`` gives QN 28 ps after its clock at
+light load, and its SI needs -3 ps of hold. Against 8 ps of hold uncertainty
+and the 5% derates on the leaf's last wire, two flops on one leaf keep
+about 21 ps of slack and need no buffer. Between leaves of one group the
+leaves' skew counts, about 0.55 of its SS value at FF (so up to 22 ps at
+FF for a 40 ps spread), and roughly half of the 480 crossings may still need
+a buffer.
+
+*Macro inputs.* The macros need 50 ps of hold at every corner. Their clock
+pins hang on the tree 60 ps ahead of the mean flop arrival at FF (about
+100 ps at SS), from the tap whose arrival fits best, each through its own
+``BUFx8`` beside the pin. A flop that feeds a macro launches at the mean
+arrival, and with 28 ps of clock-to-output the data reaches the pin about
+88 ps after the macro's edge at FF, 30 ps over the 50 ps and 8 ps of
+uncertainty before any wire.
+
+*Functional paths* between flops of different gate groups see the groups'
+skew. The cells that the leakage step below moves to RVT are about 25%
+slower, which adds hold on short paths too.
+
+The expected hold buffers are about 250 on scan inputs and about 1,000 on
+functional and macro inputs, 1,250 against 3,643.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The port budgets count from the mean register arrival, and every register on
+a port path must lie within 53.3 ps of it at every corner. These registers
+are the ingress registers on the west edge, the field stream registers on
+the east edge, the AHB-Lite registers and the first and last flop of each
+chain. The tree is balanced across all gate groups, and no clock pin is
+moved once it is built. The stage reports each port register's distance
+from the mean, and the first run shows whether the tree alone keeps them
+inside the limit.
+
+Slew
+~~~~
+
+Release 1.1's slew misses after routing were on placement buffers with 23 to
+32 loads spread over 53 to 83 um, whose extracted wires carried 7.5 to
+8.7 kOhm. Repair now keeps every net to 20 loads and 60 um of wire at
+placement, after the tree and at global route, with the same margins as
+before (20% at placement, 25% at global route). No load split follows.
+
+Leakage
+~~~~~~~
+
+At the end of the placement stage, each LVT logic cell or flop whose
+outputs have at least 200, then 150, then 120 ps of setup slack at SS takes
+its RVT twin, which has the same footprint. Cells on any path that falls
+under 25 ps go back to LVT after each round. Clock gates and clock buffers
+keep LVT, since a slower tree moves latency and hold.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - expected
+     - target
+   * - clock buffers and inverters
+     - 2,401
+     - about 850
+     - at most 1,200
+   * - hold buffers
+     - 3,643
+     - about 1,250
+     - at most 1,800
+   * - mean ``clk`` register arrival at SS
+     - 406.3 ps
+     - about 325 ps
+     - at most 300 ps
+   * - widest spread in a gate group at SS
+     - 122.7 ps
+     - about 10 to 20 ps
+     - at most 40 ps
+   * - standard-cell area
+     - 9,923.9 um2
+     - about 9,500 um2 (clock cells -250, hold buffers -170)
+     - at most 9,500 um2
+   * - power at the workload, SS
+     - 54.34 mW
+     - about 52.4 mW (clock -0.9, leakage -0.8, hold buffers -0.2)
+     - at most 52.5 mW
+
+The clock power estimate scales release 1.1's 3.56 mW by its switched
+capacitance: 6.3 pF of clock pins stays, the tree's wire falls from 43 mm
+(8.0 pF) to about 30 mm, and the tree cells' inputs from 2.4 pF to about
+0.8 pF. The leakage estimate assumes that half of the standard cells move to
+RVT. Both area and power land close to their targets, so each run's first
+reading is the count of cells by kind.
+
+
 Power grid
 ----------
 

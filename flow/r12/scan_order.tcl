@@ -1,0 +1,158 @@
+# Scan chains in leaf order, after the clock tree
+
+# The flop whose SI an net reaches, through buffers
+proc next_scan_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+      return $inst
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [next_scan_flop [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# The leaf buffer or clock gate that drives a flop's clock pin
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc centre {insts} {
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
+proc distance_to {inst point} {
+  lassign [centre [list $inst]] x y
+  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+# Flops of one clock-gate run, leaf by leaf. Leaves follow each other from
+# the one nearest the run's entry, nearest next, and each leaf's flops are
+# in serpentine order.
+proc leaf_order {insts from} {
+  set leaves {}
+  foreach inst $insts {
+    dict lappend leaves [clock_leaf $inst] $inst
+  }
+  set ordered {}
+  set here $from
+  while {[dict size $leaves]} {
+    set best ""
+    set best_distance 1e18
+    dict for {leaf members} $leaves {
+      lassign [centre $members] x y
+      set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set members [serpentine [dict get $leaves $best]]
+    if {[distance_to [lindex $members end] $here] < [distance_to [lindex $members 0] $here]} {
+      set members [lreverse $members]
+    }
+    lappend ordered {*}$members
+    set here [centre [list [lindex $members end]]]
+    dict unset leaves $best
+  }
+  return $ordered
+}
+
+proc restitch_by_leaf {json_file} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set records {}
+  set crossings_before 0
+  set crossings_after 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set members {}
+    set flop [next_scan_flop [$scan_in getNet]]
+    while {$flop ne ""} {
+      lappend members $flop
+      set flop [next_scan_flop [[$flop findITerm QN] getNet]]
+      if {[llength $members] > 10000} {
+        error "scan: chain $chain does not end"
+      }
+    }
+    set clock [flop_clock [lindex $members 0]]
+
+    # Head and tail stay, and so does the order of the clock-gate runs.
+    set head [lindex $members 0]
+    set tail [lindex $members end]
+    set runs {}
+    set run {}
+    set gate ""
+    foreach inst [lrange $members 1 end-1] {
+      set this [clock_gate $inst]
+      if {$this ne $gate && [llength $run]} {
+        lappend runs $run
+        set run {}
+      }
+      set gate $this
+      lappend run $inst
+    }
+    if {[llength $run]} {
+      lappend runs $run
+    }
+    set ordered [list $head]
+    foreach run $runs {
+      lappend ordered {*}[leaf_order $run [centre [list [lindex $ordered end]]]]
+    }
+    lappend ordered $tail
+
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      if {[clock_leaf [lindex $members $index]] ne [clock_leaf [lindex $members $index-1]]} {
+        incr crossings_before
+      }
+      if {[clock_leaf [lindex $ordered $index]] ne [clock_leaf [lindex $ordered $index-1]]} {
+        incr crossings_after
+      }
+    }
+    for {set index 1} {$index < [llength $ordered]} {incr index} {
+      set previous [[lindex $ordered $index-1] findITerm QN]
+      set net [$previous getNet]
+      if {$net eq "NULL"} {
+        error "scan: [[lindex $ordered $index-1] getName] has no QN net"
+      }
+      [[lindex $ordered $index] findITerm SI] connect $net
+    }
+    lappend records [list $chain $clock [lmap inst $ordered {netlist_name [$inst getName]}]]
+  }
+  puts "scan: shift steps between leaves, $crossings_before before and $crossings_after after the leaf order"
+
+  set out [open $json_file w]
+  puts $out "\{\"chains\": \["
+  set separator ""
+  foreach record $records {
+    lassign $record index clock names
+    set quoted [lmap name $names {json_string $name}]
+    puts -nonewline $out "$separator  \{\"index\": $index, \"clock\": \"$clock\", \"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\", \"inverting\": true,\n   \"flops\": \[[join $quoted {, }]\]\}"
+    set separator ",\n"
+  }
+  puts $out "\n\]\}"
+  close $out
+}
