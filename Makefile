@@ -205,22 +205,26 @@ r12-route: r12-synth
 	@$(MAKE) --no-print-directory r12-stages-route BUILD=$(R12)
 
 r12-stages-floorplan:
-	$(call stage,2_floorplan,$(BUILD)/2_floorplan.odb,$(ECO1)/1_synth.v $(R12_PINS) flow/r12/floorplan.tcl flow/prs/floorplan.tcl flow/scan.tcl $(SDC) $(R12_SETTINGS),R12_NETLIST=$(ECO1)/1_synth.v R12_PINS=$(R12_PINS) $(RUN_TCL) flow/r12/floorplan.tcl)
+	$(call stage,2_floorplan,$(BUILD)/2_floorplan.odb,$(ECO1)/1_synth.v $(R12_PINS) flow/r12/floorplan.tcl flow/prs/floorplan.tcl $(SDC) $(R12_SETTINGS),R12_NETLIST=$(ECO1)/1_synth.v R12_PINS=$(R12_PINS) $(RUN_TCL) flow/r12/floorplan.tcl)
 	$(call stage,3_pdn,$(BUILD)/3_pdn.odb,$(BUILD)/2_floorplan.odb flow/pdn.tcl flow/prs/pdn.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/pdn.tcl)
 
 r12-stages-place-global: r12-stages-floorplan
 	$(call stage,4_1_global,$(BUILD)/4_1_global.odb $(BUILD)/scan_chains_placed.json,$(BUILD)/3_pdn.odb flow/r12/place_global.tcl flow/r12/regions.tcl flow/scan.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/place_global.tcl && cp $(BUILD)/scan_chains.json $(BUILD)/scan_chains_placed.json)
 
 r12-stages-place: r12-stages-place-global
-	$(call stage,4_place,$(BUILD)/4_place.odb,$(BUILD)/4_1_global.odb flow/r12/place.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/place.tcl)
+	$(call stage,4_place,$(BUILD)/4_place.odb,$(BUILD)/4_1_global.odb flow/r12/place.tcl flow/r12/regions.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/place.tcl)
 	$(call stage,4_place_image,$(BUILD)/place.png,$(BUILD)/4_place.odb flow/image.tcl scripts/layout_image.py,$(RUN_TCL) flow/image.tcl && $(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/4_place.def $(BUILD)/place.png $(IMAGE_LEFS))
 
 r12-stages-cts: r12-stages-place
-	$(call stage,5_0_tree,$(BUILD)/5_0_tree.odb $(BUILD)/scan_chains_tree.json,$(BUILD)/4_place.odb $(BUILD)/scan_chains_placed.json flow/r12/cts_tree.tcl flow/scan.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts_tree.tcl)
-	$(call stage,5_1_cts,$(BUILD)/5_1_cts.odb,$(BUILD)/5_0_tree.odb flow/r12/cts.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts.tcl)
+	$(call stage,5_0_tree,$(BUILD)/5_0_tree.odb $(BUILD)/scan_chains_tree.json,$(BUILD)/4_place.odb $(BUILD)/scan_chains_placed.json flow/r12/cts_tree.tcl flow/r12/scan_order.tcl flow/r12/balance.tcl flow/r12/tree_checks.tcl flow/scan.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts_tree.tcl)
+	$(call stage,5_1_cts,$(BUILD)/5_1_cts.odb,$(BUILD)/5_0_tree.odb flow/r12/cts.tcl flow/r12/tree_checks.tcl flow/r12/leakage.tcl flow/scan.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts.tcl)
 
 r12-stages-route: r12-stages-cts
 	$(call stage,5_2_route,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def,$(BUILD)/5_1_cts.odb flow/r12/route.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/route.tcl)
+
+# CI: the 1.2 flow through global placement, with the floorplan and scan rules
+r12-ci-flow: r12-synth
+	@$(MAKE) --no-print-directory r12-stages-place-global ci-checks-run check-floorplan-run BUILD=$(R12)
 
 r12-finish: r12-synth
 	@$(MAKE) --no-print-directory r12-stages-finish BUILD=$(R12)
@@ -230,6 +234,17 @@ r12-stages-finish: r12-stages-route
 	$(call stage,6_spef,$(BUILD)/6_final.spef,$(BUILD)/6_final.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=6_final $(RUN_TCL) flow/extract.tcl)
 	$(call stage,6_gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/6_final.def,$(BUILD)/6_final.gds))
 	$(call stage,6_image,$(BUILD)/final.png,$(BUILD)/6_final.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/6_final.def $(BUILD)/final.png $(IMAGE_LEFS))
+
+# Repair on the routed database's own extraction, release 1.0's first ECO
+# round as it is
+r12-eco: r12-synth
+	@$(MAKE) --no-print-directory r12-stages-eco BUILD=$(R12)
+
+r12-stages-eco: r12-stages-finish
+	$(call stage,7_eco,$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/eco.tcl flow/vt_swap.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/eco.tcl)
+	$(call stage,7_spef,$(BUILD)/7_eco.spef,$(BUILD)/7_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=7_eco $(RUN_TCL) flow/extract.tcl)
+	$(call stage,7_gds,$(BUILD)/7_eco.gds,$(BUILD)/7_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/7_eco.def,$(BUILD)/7_eco.gds))
+	$(call stage,7_image,$(BUILD)/final_eco.png,$(BUILD)/7_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/7_eco.def $(BUILD)/final_eco.png $(IMAGE_LEFS))
 
 # Clock tree figures of a 1.2 database: TREE_STAGE=5_1_cts on placement
 # parasitics, or a routed stage with its extraction
@@ -315,7 +330,9 @@ early-ir: place
 # CI: the flow through global placement and its checks
 ci-flow: place-global ci-checks check-floorplan
 
-ci-checks: place-global
+ci-checks: place-global ci-checks-run
+
+ci-checks-run:
 	$(call stage,ci_checks,$(REPORTS)/ci_checks.rpt,$(BUILD)/4_1_global.odb flow/ci_checks.tcl $(SDC) $(SETTINGS),$(RUN_TCL) flow/ci_checks.tcl)
 	@cat $(REPORTS)/ci_checks.rpt
 	@if grep -E '^\[WARNING STA-0[0-9]+\].*(not found|no valid objects)' $(LOGS)/ci_checks.log; then \
@@ -324,7 +341,9 @@ ci-checks: place-global
 
 # The placed facts come from global placement in CI, or from PLACED_DB.
 PLACED_DB ?= $(BUILD)/4_1_global.odb
-check-floorplan: place-global
+check-floorplan: place-global check-floorplan-run
+
+check-floorplan-run:
 	@FACTS_DB=$(BUILD)/2_floorplan.odb FACTS_JSON=$(BUILD)/floorplan_facts.json \
 	  $(RUN_TCL) flow/facts.tcl > $(LOGS)/facts_floorplan.log 2>&1 || { tail -20 $(LOGS)/facts_floorplan.log; exit 1; }
 	@FACTS_DB=$(PLACED_DB) FACTS_JSON=$(BUILD)/placed_facts.json \

@@ -10,6 +10,9 @@ a core reset, with ``clk`` from 1.0667 to 20 ns, in a zero-delay simulation
 of the AHB slave and the command side of the core. The fix of E2 had a
 review of its own (E6 to E12), with a random simulation of the two modules
 that became the command crossing stress bench (``make eco1-handshake``).
+The implementation plan of release 1.2 was reviewed the same way against
+release 1.1's clock tree, size and ECO records and the kit's Liberty
+views (P1 to P11).
 Each row gives the failing case, its severity, the fix now in the design,
 and the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -331,3 +334,93 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
      - None. The command has no effect, as the specification allows for a
        core that is not ready.
      - none
+   * - P1
+     - The second global placement pass was incremental, and the placer
+       skipped it because every cell was already placed (GPL-0156). The row
+       cells were dropped onto the logic that the first pass had put in their
+       regions.
+     - serious
+     - The second pass places every cell but the rows from scratch, and the
+       rows are spread over their regions' rows first, since overlapping fixed
+       cells left an overflow of 0.20 that the placer could not remove.
+     - release 1.2 run record (placement)
+   * - P2
+     - The latency count took the port wire at 40 ps, but the SDC drives the
+       ``clk`` pin with a ``BUFx2`` that takes 105 ps and gives 180 ps of slew
+       into the wire. The plan's own count was 325 ps against 300 ps.
+     - serious
+     - A ``BUFx16f`` at the pin drives the wire. The latency target stays a
+       listed miss where the tree does not reach it.
+     - release 1.2 run record (clock tree)
+   * - P3
+     - The leakage step ran with ideal clocks, before the macros take their
+       clock 100 ps early, and reverted only the worst path to each endpoint
+       in one pass. RVT is 28 to 35% slower, not 25%.
+     - serious
+     - The step runs after the tree's setup repair, with the macros hung and
+       the clocks propagated, and reverts path by path until no path under
+       the margin holds a swapped cell.
+     - release 1.2 run record (clock tree stage)
+   * - P4
+     - The power estimate counted 0.8 mW of leakage saving, but the macros'
+       views account for 1.55 mW of release 1.1's 2.56 mW, so at most
+       0.68 mW can move. The clock saving was scaled as if every clock net
+       toggled every cycle.
+     - serious
+     - Estimate corrected in the plan, and the power target listed as at
+       risk until the routed database's power split is read.
+     - release 1.2 sign-off (power)
+   * - P5
+     - Nothing held gate groups to the mean, and 26 of the 54 ``clk`` chain
+       ends lay in groups that were 35 to 48 ps off in release 1.1.
+     - serious
+     - The tree stage moves a gate group's clock to a tree net that brings it
+       within 12 ps of the mean, and the restitch replaces a chain end whose
+       clock lies over 25 ps off by the nearest flop of its chain within it.
+     - release 1.2 run record (clock tree), sign-off ``clocks``
+   * - P6
+     - Release 1.2 had no repair on the routed database's own extraction,
+       which release 1.1 needed for hold, port skew and slew.
+     - serious
+     - Release 1.0's first ECO round runs on the routed database as it is
+       (``7_eco``).
+     - release 1.2 sign-off
+   * - P7
+     - The scan neighbour case used the SI hold arc for rising data
+       (-3 ps). Falling data needs 5.7 to 8.3 ps at FF, so two flops on one
+       leaf keep 13.5 to 19.7 ps, not 21 ps.
+     - minor
+     - Plan corrected. Both are over the 10 ps margin.
+     - release 1.2 run record (hold buffers by cause)
+   * - P8
+     - A fanout limit of 20 would need about 2,500 buffers (684 on
+       ``scan_en`` alone), which the area sum left out, and the sum was
+       already 9,504 um2 against 9,500 um2.
+     - serious
+     - No fanout limit. The wire limit is 125 um, since at 60 um repair added
+       2,021 buffers at placement.
+     - release 1.2 run record (placement), size check
+   * - P9
+     - The restitched chain order was written to ``scan_chains_tree.json``,
+       while the scan check and the hand-off read ``scan_chains.json``.
+     - serious
+     - Every release 1.2 target passes the restitched list to the scan check
+       and the views.
+     - ``make check-scan`` on the release 1.2 database
+   * - P10
+     - One wire estimate served every clock net, although the leaf nets run
+       70% on M2 and M3 and the nets above them 71% on M4 to M7.
+     - minor
+     - Tried: the builder on the upper layers' figure left gate groups up to
+       60 ps apart once timed on the fitted one. The builder and every stage
+       now use the fitted figure, and the extracted tree is the judge.
+     - release 1.2 run record (clock tree)
+   * - P11
+     - The four row 1 regions of an engine lie side by side over 62 um, so a
+       context mux bit gathers its inputs over up to 62 um, not 35 um.
+     - minor
+     - Each engine's row 0 and row 1 of all four contexts share one region
+       each, so the four contexts' copies of a bit lie together as the
+       placer arranges them. Wire length at global placement fell from
+       +28% to +15% over the placement without regions.
+     - release 1.2 run record (placement)

@@ -499,12 +499,19 @@ context mux takes its inputs from four regions within about 35 um.
      - 38%
 
 Global placement diverges on this version of the placer once regions are in
-the database (GPL-0305). The rows are therefore placed in two passes: a
-timing-driven global placement of everything, then each row's cells moved
-into its region with their relative layout scaled down and held there while
-a second pass, started from the first pass's positions, places the rest of
-the logic round them. The regions are then written for the legalizer and
-every later placement step.
+the database (GPL-0305). The rows are therefore placed in two passes. A
+timing-driven global placement of everything comes first. Each row's cells
+then move into their region with their relative layout scaled down, the
+legalizer spreads them inside it, and they stay fixed while a second global
+placement places the rest of the logic again around them. An incremental
+second pass does nothing here, since every cell is already placed, and
+fixed cells that overlap leave an overflow that the placer cannot remove,
+so the rows are spread over their regions' rows before the second pass.
+The regions are not kept after that. The legalizer of this version takes a
+region for a fence that no other cell may enter (DPL-0036 on 1,907 cells),
+where these regions must hold the context muxes too. The rows stay where
+the second pass left them, and the placement stage counts the row cells
+that legalization and repair moved out of their regions.
 
 Clock tree
 ~~~~~~~~~~
@@ -517,11 +524,20 @@ leaves room under the 60 ps limit for the wire's own RC at the far pins. The
 tree cells above the leaves are ``BUFx12`` and ``BUFx8``, the root a
 ``BUFx16f``, and no dummy loads are inserted.
 
-The routed tree of release 1.1 ran 56% of its wire on M2 and M3 and only
-20% on M5 and above (leaf nets 70% on M2 and M3), so the tree builder's wire
-estimate is the one fitted to that extraction (0.0487 kOhm/um and
-0.185 fF/um, vias included) and not M5's 0.019 kOhm/um, which made every
-estimate of the tree short.
+The routed tree of release 1.1 ran 56% of its wire on M2 and M3, but its
+nets fall in two kinds. The leaf nets ran 70% on M2 and M3, and the fit to
+that extraction (0.0487 kOhm/um and 0.185 fF/um, vias included) describes
+them. The nets above the leaves ran 71% on M4 to M7, 0.0215 kOhm/um and
+0.190 fF/um weighted by layer. The tree builder takes the second figure,
+since it places buffers along the upper nets, and the slew of the built
+leaves is then read with the first.
+
+The ``clk`` pin lies on the west edge about 120 um from the register
+centroid, and the SDC drives every input with a ``BUFx2`` (105 ps at SS,
+with 180 ps of slew into that wire). Release 1.1 repaired the wire with
+five repeaters. Here one ``BUFx16f`` sits at the pin and drives the wire to
+the root, about 30 ps for the buffer and 20 ps of wire, with about 40 ps of
+slew at the root.
 
 Expected structure of the ``clk`` tree:
 
@@ -540,13 +556,14 @@ Expected structure of the ``clk`` tree:
    * - clock cells of ``clk`` and ``hclk`` in all
      - about 850, against 2,401
 
-Latency at SS, counted stage by stage: the port wire to the root buffer
-(about 120 um) 40 ps, the root 35 ps, two levels of the top tree 80 ps, the
-clock gate 60 ps, two levels inside the gate's subtree 70 ps and the leaf
-40 ps, about 325 ps against 406 ps. The ungated registers get delay cells up
-to the gated branches' latency. The target of at most 300 ps needs a third
-of the port wire's delay back, which the first run measures before anything
-else is changed.
+Latency at SS, counted stage by stage: the port's own ``BUFx2`` and the
+``BUFx16f`` at the pin 50 ps, the wire to the root 20 ps, the root 35 ps, the
+top tree 80 to 130 ps (two levels, or three as release 1.1 had on average),
+the clock gate 35 ps, two levels inside the gate's subtree 60 ps and the leaf
+45 ps, 325 to 375 ps against 406 ps. The ungated registers get delay cells
+up to the gated branches' latency. The target of at most 300 ps is
+therefore not reached on this structure unless the top tree stays at two
+levels, and the first run's tree report decides it.
 
 The spread inside a gate group comes from the leaves' different distances
 to the gate. Inside a 250 um2 region a subtree's branches differ by a few
@@ -572,12 +589,13 @@ estimate after routing (second ECO record), so 10 ps leaves the target of
 +5 ps with room.
 
 *Scan neighbours.* At FF an ``SDFHx1`` gives QN 28 ps after its clock at
-light load, and its SI needs -3 ps of hold. Against 8 ps of hold uncertainty
-and the 5% derates on the leaf's last wire, two flops on one leaf keep
-about 21 ps of slack and need no buffer. Between leaves of one group the
-leaves' skew counts, about 0.55 of its SS value at FF (so up to 22 ps at
-FF for a 40 ps spread), and roughly half of the 480 crossings may still need
-a buffer.
+light load. Its SI needs -3 ps of hold for rising data and 5.7 to 8.3 ps
+for falling data, and a chain of QN outputs carries both. Against 8 ps of
+hold uncertainty and the 5% derates, two flops on one leaf keep 13.5 to
+19.7 ps of slack and need no buffer at the 10 ps margin. Between leaves of
+one group the leaves' skew counts, about 0.55 of its SS value at FF (so up
+to 22 ps at FF for a 40 ps spread), and roughly half of the 480 crossings
+may still need a buffer.
 
 *Macro inputs.* The macros need 50 ps of hold at every corner. Their clock
 pins hang on the tree 60 ps ahead of the mean flop arrival at FF (about
@@ -601,28 +619,37 @@ The port budgets count from the mean register arrival, and every register on
 a port path must lie within 53.3 ps of it at every corner. These registers
 are the ingress registers on the west edge, the field stream registers on
 the east edge, the AHB-Lite registers and the first and last flop of each
-chain. The tree is balanced across all gate groups, and no clock pin is
-moved once it is built. The stage reports each port register's distance
-from the mean, and the first run shows whether the tree alone keeps them
-inside the limit.
+chain. In release 1.1 whole gate groups lay up to 47.6 ps from the mean,
+and 26 of the 54 ``clk`` chain ends sat in such groups. No clock pin is
+moved once the tree is built. Instead, the restitch after the tree keeps
+each chain's head and tail only if their clock lies within 25 ps of the
+mean at SS and FF, and otherwise takes the nearest flop of the same chain
+that does. The tree stage and the repair after it print each gate group's
+mean and every port register further than 53.3 ps from the clock's mean.
 
 Slew
 ~~~~
 
 Release 1.1's slew misses after routing were on placement buffers with 23 to
 32 loads spread over 53 to 83 um, whose extracted wires carried 7.5 to
-8.7 kOhm. Repair now keeps every net to 20 loads and 60 um of wire at
-placement, after the tree and at global route, with the same margins as
-before (20% at placement, 25% at global route). No load split follows.
+8.7 kOhm, and on hold buffers that drove one to three window flops 46 to
+62 um away. Repair now keeps every wire to 60 um at placement, after the
+tree and at global route, with the same margins as before (20% at
+placement, 25% at global route). A fanout limit was left out: at 20 loads
+it would need about 2,500 buffers, 684 of them on ``scan_en`` alone. After
+routing, the first ECO round of release 1.0 repairs slew, setup and hold on
+the block's own extraction, and no load split follows.
 
 Leakage
 ~~~~~~~
 
-At the end of the placement stage, each LVT logic cell or flop whose
-outputs have at least 200, then 150, then 120 ps of setup slack at SS takes
-its RVT twin, which has the same footprint. Cells on any path that falls
-under 25 ps go back to LVT after each round. Clock gates and clock buffers
-keep LVT, since a slower tree moves latency and hold.
+After the tree's setup repair, with the macros hung and the clocks
+propagated, each LVT logic cell or flop whose outputs have at least 200,
+then 150, then 120 ps of setup slack at SS takes its RVT twin, which has the
+same footprint and is 28 to 35% slower. After each round, cells on any path
+under 25 ps go back to LVT, path by path until none is left. Clock gates and
+clock buffers keep LVT, since a slower tree moves latency and hold. Hold
+repair follows, so the slower cells also take some hold buffers' place.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -652,19 +679,27 @@ Expected figures
      - at most 40 ps
    * - standard-cell area
      - 9,923.9 um2
-     - about 9,500 um2 (clock cells -250, hold buffers -170)
+     - about 9,450 to 9,500 um2 (clock cells -280 to -300, hold buffers
+       -170)
      - at most 9,500 um2
    * - power at the workload, SS
      - 54.34 mW
-     - about 52.4 mW (clock -0.9, leakage -0.8, hold buffers -0.2)
+     - about 52.9 to 53.4 mW
      - at most 52.5 mW
 
-The clock power estimate scales release 1.1's 3.56 mW by its switched
-capacitance: 6.3 pF of clock pins stays, the tree's wire falls from 43 mm
-(8.0 pF) to about 30 mm, and the tree cells' inputs from 2.4 pF to about
-0.8 pF. The leakage estimate assumes that half of the standard cells move to
-RVT. Both area and power land close to their targets, so each run's first
-reading is the count of cells by kind.
+Of release 1.1's 2.56 mW of leakage at SS, the twelve macros' views account
+for 1.55 mW, so the standard cells leak about 1.0 mW, and LVT leaks 6.8
+times as much as RVT. Moving half of the eligible cells saves about
+0.34 mW, and all of them at most 0.68 mW. The clock group's 3.56 mW is far
+below what its 16.7 pF would draw if every net toggled, because most of
+that capacitance sits behind clock gates that are rarely open. The tree's
+always-running part (the port repeaters, the top tree, the macro branches
+and the ungated leaves) is what the new structure shortens, which we
+estimate at 0.5 to 1.0 mW, with the hold buffers about 0.2 mW more. The
+power target is therefore at risk on this plan, and the first routed run's
+power split decides which part to work on. The area sum lands within
+about 50 um2 of its target, so each run's first reading is the count of
+cells by kind.
 
 
 Power grid

@@ -2,6 +2,9 @@
 source flow/setup.tcl
 source flow/prs/clocks.tcl
 source flow/r12/settings.tcl
+source flow/scan.tcl
+source flow/r12/tree_checks.tcl
+source flow/r12/leakage.tcl
 set ::clock_tree_built 1
 read_design $build/5_0_tree.odb
 dont_use_cells
@@ -39,8 +42,9 @@ proc report_macro_leads {when} {
 }
 
 # Repair at SS and FF
-set_max_fanout $r12_max_fanout [current_design]
 repair_design -max_wire_length $r12_max_wire_um
+repair_timing -setup -setup_margin $setup_margin_ps
+leakage_step leakage [list 200 150 $leakage_slack_ps] $leakage_setup_margin_ps
 repair_timing -setup -setup_margin $setup_margin_ps
 foreach cell $hold_buffers {
   unset_dont_use [get_lib_cells */$cell]
@@ -59,6 +63,7 @@ foreach clock $clock_ports {
   puts [format "cts: %s mean register arrival %.1f ps at SS, %.1f ps at FF" $clock \
     [mean_arrival $clock arrival_max_rise] [mean_arrival $clock arrival_min_rise]]
 }
+report_tree_arrivals cts $r12_port_skew_limit_ps
 report_clock_skew
 report_clock_latency
 report_macro_leads "after repair"

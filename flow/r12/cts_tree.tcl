@@ -4,6 +4,7 @@ source flow/prs/clocks.tcl
 source flow/r12/settings.tcl
 source flow/scan.tcl
 source flow/r12/scan_order.tcl
+source flow/r12/balance.tcl
 set ::clock_tree_built 0
 read_design $build/4_place.odb
 dont_use_cells
@@ -23,10 +24,10 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # Tree
-# The clock's wire estimate stays the one fitted to extraction, which counts
-# the leaf nets' M2 and M3 wire and the vias. Dummy loads would balance
-# capacitance at the cost of 700 cells, and the port wire is left to the
-# root buffer.
+# The builder balances on the clock wire estimate fitted to extraction, the
+# one that every later stage times with. Built on the upper layers' figure
+# instead, gate groups came out 60 ps apart once timed with it. Dummy loads
+# would balance capacitance at the cost of about 700 cells.
 set_routing_layers -clock [join $tree_route_layers -]
 clock_tree_synthesis -root_buf $r12_tree_root_buffer -buf_list $r12_tree_buffers \
   -sink_clustering_enable -sink_clustering_size $r12_tree_sink_cluster_size \
@@ -35,6 +36,26 @@ clock_tree_synthesis -root_buf $r12_tree_root_buffer -buf_list $r12_tree_buffers
   -macro_clustering_size $r12_tree_gate_cluster_size \
   -macro_clustering_max_diameter $r12_tree_gate_cluster_diameter \
   -dont_use_dummy_load -apply_ndr none
+repair_clock_nets -max_wire_length $r12_tree_max_wire_um
+
+# Port buffer
+# The port's own driver would carry the wire of about 120 um to the root,
+# so a root-sized buffer at the pin takes it.
+set port_net [[$block findBTerm clk] getNet]
+set trunk [odb::dbNet_create $block clk_trunk]
+$trunk setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk
+}
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $r12_tree_root_buffer] clk_port_buffer]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $trunk
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set row [expr {round($row_height * $dbu)}]
+$port_buffer setLocation [$core xMin] [expr {[$core yMin] + (([$pin_box yMin] - [$core yMin]) / $row) * $row}]
+$port_buffer setPlacementStatus PLACED
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -147,6 +168,10 @@ proc report_macro_leads {when} {
   }
 }
 report_macro_leads "macros hung"
+
+# Gate groups to the mean
+balance_gate_groups $r12_group_limit_ps $r12_group_ps_per_um 1
+estimate_parasitics -placement
 detailed_placement
 
 # Scan chains in leaf order
@@ -158,5 +183,7 @@ restitch_by_leaf $build/scan_chains_tree.json
 set ::clock_tree_built 1
 read_sdc constraints/prs.sdc
 estimate_parasitics -placement
+source flow/r12/tree_checks.tcl
+report_tree_arrivals tree $r12_port_skew_limit_ps
 
 write_db $build/5_0_tree.odb

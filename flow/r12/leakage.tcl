@@ -51,18 +51,28 @@ proc leakage_step {label thresholds margin_ps} {
     dict for {name masters} $swapped {
       replace_cell [get_cells $name] [lindex $masters 1]
     }
+    # The timer reads stale delays after this many swaps until the
+    # parasitics are estimated again (-233 ps found only afterwards).
+    estimate_parasitics -placement
 
-    # Cells on paths that fell under the margin go back to LVT.
+    # Cells on paths that fell under the margin go back to LVT, until no
+    # such path holds a swapped cell.
     set reverted 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-                        -slack_max $margin_ps -sort_by_slack] {
-      foreach pin [[$path_end path] pins] {
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {[dict exists $swapped $name] && [get_property [get_cells $name] ref_name] eq [lindex [dict get $swapped $name] 1]} {
-          replace_cell [get_cells $name] [lindex [dict get $swapped $name] 0]
-          incr reverted
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set back 0
+      foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 4 \
+                          -slack_max $margin_ps -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+          set name [get_full_name [get_cells -of_objects $pin]]
+          if {[dict exists $swapped $name] && [get_property [get_cells $name] ref_name] eq [lindex [dict get $swapped $name] 1]} {
+            replace_cell [get_cells $name] [lindex [dict get $swapped $name] 0]
+            incr back
+          }
         }
       }
+      incr reverted $back
+      if {$back == 0} break
+      estimate_parasitics -placement
     }
     incr swapped_all [expr {[dict size $swapped] - $reverted}]
     puts [format "%s: slack over %s ps, %d cells to RVT, %d back to LVT" $label $threshold [dict size $swapped] $reverted]

@@ -1,9 +1,10 @@
-# Release 1.2 placement, second part: port buffers, repair, leakage, legal placement
+# Release 1.2 placement, second part: port buffers, repair, legal placement
 source flow/setup.tcl
 source flow/r12/settings.tcl
-source flow/r12/leakage.tcl
+source flow/r12/regions.tcl
 read_design $build/4_1_global.odb
 dont_use_cells
+destroy_window_regions
 
 # The centre band's partial blockage only steers global placement. The
 # legalizer would take it for a hard blockage, so it goes now.
@@ -15,21 +16,20 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # Electrical repair
 buffer_ports -inputs -outputs
-set_max_fanout $r12_max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin_pct -cap_margin $place_slew_margin_pct \
   -max_wire_length $r12_max_wire_um
 detailed_placement
 
-# Setup repair, then leakage on legal positions
+# Setup repair on legal positions
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
-leakage_step leakage [list 200 150 $leakage_slack_ps] $leakage_setup_margin_ps
 optimize_mirroring
 global_connect
 check_placement -verbose
+puts "place: [count_outside_windows] window row cells outside their regions"
 
 # Timing at SS with ideal clocks
 estimate_parasitics -placement

@@ -32,7 +32,6 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
   > $build/reports/route_global_hold.rpt
 
 # Repair on global route parasitics
-set_max_fanout $r12_max_fanout [current_design]
 repair_design -slew_margin $route_slew_margin_pct -max_wire_length $r12_max_wire_um
 global_route -start_incremental
 detailed_placement

@@ -81,9 +81,64 @@ proc leaf_order {insts from} {
   return $ordered
 }
 
+# Each flop's clock arrival against its clock's mean, the larger of the late
+# offset at SS and the early one at FF, in ps
+proc arrival_offsets {} {
+  global clock_ports
+  set offsets {}
+  foreach clock $clock_ports {
+    set pins [all_registers -clock $clock -clock_pins]
+    set late_sum 0.0
+    set early_sum 0.0
+    set flops {}
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![is_scan_flop $inst]} continue
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      set late_sum [expr {$late_sum + $late}]
+      set early_sum [expr {$early_sum + $early}]
+      lappend flops [list $inst $late $early]
+    }
+    set late_mean [expr {$late_sum / [llength $flops]}]
+    set early_mean [expr {$early_sum / [llength $flops]}]
+    foreach entry $flops {
+      lassign $entry inst late early
+      dict set offsets $inst [expr {max(abs($late - $late_mean), abs($early - $early_mean))}]
+    }
+  }
+  return $offsets
+}
+
+# A chain end whose clock lies further than the target from the mean is
+# replaced by the nearest flop of the same chain that lies within it, since
+# sign-off counts chain ends as port registers.
+proc chain_end {members end offsets target_ps} {
+  set current [lindex $members [expr {$end eq "head" ? 0 : "end"}]]
+  if {[dict get $offsets $current] <= $target_ps} {
+    return $current
+  }
+  set best $current
+  set best_distance 1e18
+  lassign [centre [list $current]] x y
+  foreach inst $members {
+    if {[dict get $offsets $inst] > $target_ps} continue
+    if {$end eq "tail" && ([is_first_stage $inst] || [drives_port $inst])} continue
+    set distance [distance_to $inst [list $x $y]]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc restitch_by_leaf {json_file} {
-  global scan_chains
+  global scan_chains scan_end_target_ps
   set block [ord::get_db_block]
+  set offsets [arrival_offsets]
+  set ends_moved 0
+  set old_nets {}
   set records {}
   set crossings_before 0
   set crossings_after 0
@@ -100,13 +155,25 @@ proc restitch_by_leaf {json_file} {
     }
     set clock [flop_clock [lindex $members 0]]
 
-    # Head and tail stay, and so does the order of the clock-gate runs.
-    set head [lindex $members 0]
-    set tail [lindex $members end]
+    # Head and tail stay unless their clock is off the mean, and so does
+    # the order of the clock-gate runs.
+    set head [chain_end $members head $offsets $scan_end_target_ps]
+    set tail [chain_end $members tail $offsets $scan_end_target_ps]
+    if {$head eq $tail} {
+      set head [lindex $members 0]
+      set tail [lindex $members end]
+    }
+    if {$head ne [lindex $members 0]} {
+      incr ends_moved
+    }
+    if {$tail ne [lindex $members end]} {
+      incr ends_moved
+    }
     set runs {}
     set run {}
     set gate ""
-    foreach inst [lrange $members 1 end-1] {
+    foreach inst $members {
+      if {$inst eq $head || $inst eq $tail} continue
       set this [clock_gate $inst]
       if {$this ne $gate && [llength $run]} {
         lappend runs $run
@@ -138,11 +205,34 @@ proc restitch_by_leaf {json_file} {
       if {$net eq "NULL"} {
         error "scan: [[lindex $ordered $index-1] getName] has no QN net"
       }
-      [[lindex $ordered $index] findITerm SI] connect $net
+      set scan_input [[lindex $ordered $index] findITerm SI]
+      lappend old_nets [$scan_input getNet]
+      $scan_input connect $net
     }
     lappend records [list $chain $clock [lmap inst $ordered {netlist_name [$inst getName]}]]
   }
+  # Buffers that served only a scan input before go.
+  set removed 0
+  foreach net [lsort -unique $old_nets] {
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan: $removed buffers left without a load removed"
   puts "scan: shift steps between leaves, $crossings_before before and $crossings_after after the leaf order"
+  puts "scan: $ends_moved chain ends replaced by flops within $scan_end_target_ps ps of the mean"
 
   set out [open $json_file w]
   puts $out "\{\"chains\": \["

@@ -9,6 +9,10 @@
 set window_region_area 247.5
 set window_west_zone {37.4 59.9}
 set window_inner_zone_start 37.4
+set window_grouping each
+if {[info exists ::env(R12_WINDOW_GROUPING)]} {
+  set window_grouping $::env(R12_WINDOW_GROUPING)
+}
 
 # Clock tree
 # Leaves of up to 30 sinks within 20 um: 14.7 fF of clock pins and about
@@ -21,18 +25,38 @@ set r12_tree_sink_cluster_diameter 20
 set r12_tree_gate_cluster_size 4
 set r12_tree_gate_cluster_diameter 30
 
+
+# Tree nets longer than this get repeaters; BUFx16f nets of 60 to 80 um
+# read 65 to 81 ps of slew at SS without them.
+set r12_tree_max_wire_um 60
+
+# Gate groups whose mean arrival lies further than this from the clock's
+# mean take their clock from another tree net, each micrometre to it
+# counted as this many ps.
+set r12_group_limit_ps 25
+set r12_group_ps_per_um 0.5
+
+# Sign-off's port register limit: 5% of the clk period, or 30 ps if wider
+set r12_port_skew_limit_ps 53.3
+
+# Chain ends are port registers too, so each is kept within this of the mean
+set scan_end_target_ps 25
+
 # Hold repair margin at both corners
 set r12_hold_margin_ps 10
 
-# Leakage
-# Logic cells whose worst slack at SS is at least this much take their RVT
-# twin; the step stops each round at the first endpoint under the margin.
+# Leakage, after the tree's setup repair
+# Logic cells and flops whose outputs have at least the slack of a round at
+# SS take their RVT twin, 28 to 35% slower. Cells on paths left under the
+# margin go back to LVT before the next round.
 set leakage_slack_ps 120
 set leakage_setup_margin_ps 25
 set leakage_rounds 3
 
 # Electrical repair
-# Long nets of many loads read 20 to 70 ps faster at global route than once
-# extracted, so repair keeps nets short and narrow from placement on.
-set r12_max_fanout 20
-set r12_max_wire_um 60
+# Long nets read up to 70 ps faster at global route than once extracted, so
+# repair keeps wires under 125 um from placement on, the shortest length at
+# which the resizer finds a buffer no slower than the wire (RSZ-0065). At
+# 60 um it added 2,021 buffers at placement. A fanout limit would add about
+# 2,500 buffers (scan_en alone 684 at 20 loads).
+set r12_max_wire_um 125
