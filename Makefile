@@ -216,7 +216,7 @@ r12-stages-place: r12-stages-place-global
 	$(call stage,4_place_image,$(BUILD)/place.png,$(BUILD)/4_place.odb flow/image.tcl scripts/layout_image.py,$(RUN_TCL) flow/image.tcl && $(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/4_place.def $(BUILD)/place.png $(IMAGE_LEFS))
 
 r12-stages-cts: r12-stages-place
-	$(call stage,5_0_tree,$(BUILD)/5_0_tree.odb $(BUILD)/scan_chains_tree.json,$(BUILD)/4_place.odb $(BUILD)/scan_chains_placed.json flow/r12/cts_tree.tcl flow/r12/scan_order.tcl flow/r12/balance.tcl flow/r12/tree_checks.tcl flow/scan.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts_tree.tcl)
+	$(call stage,5_0_tree,$(BUILD)/5_0_tree.odb $(BUILD)/scan_chains_tree.json,$(BUILD)/4_place.odb $(BUILD)/scan_chains_placed.json flow/r12/cts_tree.tcl flow/r12/scan_order.tcl flow/r12/tree_checks.tcl flow/scan.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts_tree.tcl)
 	$(call stage,5_1_cts,$(BUILD)/5_1_cts.odb,$(BUILD)/5_0_tree.odb flow/r12/cts.tcl flow/r12/tree_checks.tcl flow/r12/leakage.tcl flow/scan.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts.tcl)
 
 r12-stages-route: r12-stages-cts

@@ -4,7 +4,6 @@ source flow/prs/clocks.tcl
 source flow/r12/settings.tcl
 source flow/scan.tcl
 source flow/r12/scan_order.tcl
-source flow/r12/balance.tcl
 set ::clock_tree_built 0
 read_design $build/4_place.odb
 dont_use_cells
@@ -169,9 +168,6 @@ proc report_macro_leads {when} {
 }
 report_macro_leads "macros hung"
 
-# Gate groups to the mean
-balance_gate_groups $r12_group_limit_ps $r12_group_ps_per_um 1
-estimate_parasitics -placement
 detailed_placement
 
 # Scan chains in leaf order

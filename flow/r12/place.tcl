@@ -4,7 +4,6 @@ source flow/r12/settings.tcl
 source flow/r12/regions.tcl
 read_design $build/4_1_global.odb
 dont_use_cells
-destroy_window_regions
 
 # The centre band's partial blockage only steers global placement. The
 # legalizer would take it for a hard blockage, so it goes now.

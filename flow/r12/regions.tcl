@@ -1,11 +1,11 @@
 # Window row regions
-# Row 0 of contexts 0 to 3 stacks from the engine's edge between the header
-# buffer and its first bank, row 1 of contexts 0 to 3 runs east from the
-# header buffer along the banks' inner side, under the centre band. Engine 1
-# is the mirror image. Each region is a whole number of rows high.
+# Row 0 of all four contexts lies between the header buffer and the
+# engine's first bank, from the engine's edge up, and row 1 runs east from
+# the header buffer along the banks' inner side, under the centre band.
+# Engine 1 is the mirror image.
 
 proc window_boxes {} {
-  global window_region_area window_west_zone window_inner_zone_start centre_band_height row_height window_grouping
+  global window_region_area window_west_zone window_inner_zone_start centre_band_height row_height
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -13,61 +13,41 @@ proc window_boxes {} {
   set y1 [expr {[$core yMax] / double($dbu)}]
   set band_low [expr {($y0 + $y1 - $centre_band_height) / 2}]
 
+  # Four rows' worth of area each, a whole number of placement rows high
   lassign $window_west_zone west_x0 west_x1
-  set west_height [expr {round($window_region_area / ($west_x1 - $west_x0) / $row_height) * $row_height}]
-  set inner_y0 [expr {$y0 + 4 * $west_height}]
-  set inner_height [expr {floor(($band_low - $inner_y0) / $row_height) * $row_height}]
-  set inner_width [expr {$window_region_area / $inner_height}]
+  set west_top [expr {$y0 + 4 * round($window_region_area / ($west_x1 - $west_x0) / $row_height) * $row_height}]
+  set inner_top [expr {$y0 + floor(($band_low - $y0) / $row_height) * $row_height}]
+  set inner_x1 [expr {$window_inner_zone_start + 4 * $window_region_area / ($inner_top - $west_top)}]
 
   set boxes {}
   foreach engine {0 1} {
-    foreach context {0 1 2 3} {
-      foreach row {0 1} {
-        if {$window_grouping eq "rows"} {
-          set key "$engine $row"
-          set first 0
-          set count 4
-        } else {
-          set key "$engine $context $row"
-          set first $context
-          set count 1
-        }
-        if {$row == 0} {
-          set box [list $west_x0 [expr {$y0 + $first * $west_height}] \
-                        $west_x1 [expr {$y0 + ($first + $count) * $west_height}]]
-        } else {
-          set x0 [expr {$window_inner_zone_start + $first * $inner_width}]
-          set box [list $x0 $inner_y0 [expr {$x0 + $count * $inner_width}] [expr {$inner_y0 + $inner_height}]]
-        }
-        if {$engine == 1} {
-          lassign $box bx0 by0 bx1 by1
-          set box [list $bx0 [expr {$y0 + $y1 - $by1}] $bx1 [expr {$y0 + $y1 - $by0}]]
-        }
-        dict set boxes $key $box
+    foreach row {0 1} {
+      if {$row == 0} {
+        set box [list $west_x0 $y0 $west_x1 $west_top]
+      } else {
+        set box [list $window_inner_zone_start $west_top $inner_x1 $inner_top]
       }
+      if {$engine == 1} {
+        lassign $box bx0 by0 bx1 by1
+        set box [list $bx0 [expr {$y0 + $y1 - $by1}] $bx1 [expr {$y0 + $y1 - $by0}]]
+      }
+      dict set boxes "$engine $row" $box
     }
   }
   return $boxes
 }
 
-# Flops and clock gates of each region: one window row, or with the
-# "rows" grouping the same row of all four contexts
+# Flops and clock gates of each region: one row of all four contexts
 proc window_rows {} {
-  global window_grouping
   set rows {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_eng([01])\.u_context\.g_context\[([0-3])\]\.g_row\[([01])\]\.} $name -> engine context row]} {
-      if {$window_grouping eq "rows"} {
-        dict lappend rows "$engine $row" $inst
-      } else {
-        dict lappend rows "$engine $context $row" $inst
-      }
+    if {[regexp {^u_eng([01])\.u_context\.g_context\[[0-3]\]\.g_row\[([01])\]\.} $name -> engine row]} {
+      dict lappend rows "$engine $row" $inst
     }
   }
-  set expected [expr {$window_grouping eq "rows" ? 4 : 16}]
-  if {[dict size $rows] != $expected} {
-    error "regions: [dict size $rows] window regions found, $expected expected"
+  if {[dict size $rows] != 4} {
+    error "regions: [dict size $rows] window regions found, 4 expected"
   }
   return $rows
 }
@@ -100,33 +80,6 @@ proc place_window_rows {} {
     }
     puts [format "regions: window row %s, %d cells from %.1f x %.1f um into %.2f %.2f %.2f %.2f" $key [llength $members] \
       [expr {$x_span / double($dbu)}] [expr {$y_span / double($dbu)}] {*}[dict get $boxes $key]]
-  }
-}
-
-# Regions and groups for the legalizer. Global placement diverges here with
-# regions in the database (GPL-0305), so they exist only outside it.
-proc create_window_regions {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set boxes [window_boxes]
-  dict for {key members} [window_rows] {
-    set name "window_[join $key _]"
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    lassign [lmap value [dict get $boxes $key] {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $members {
-      $group addInst $inst
-    }
-  }
-}
-
-proc destroy_window_regions {} {
-  foreach region [[ord::get_db_block] getRegions] {
-    if {[string match window_* [$region getName]]} {
-      odb::dbRegion_destroy $region
-    }
   }
 }
 

@@ -1,18 +1,14 @@
 # Release 1.2 implementation settings, read after flow/prs/setup.tcl
 
 # Window rows
-# Each window row's 256 flops and clock gate are held in a region of their
-# own (inclusive, so that the row's load and context muxes may sit inside
-# too). Row 0 of each context stacks west of the engine's first bank pair,
-# row 1 runs along the pair's inner side. Each region is 247.5 um2, so the
-# row's 93.6 um2 of flops fill 38% of it.
+# Row 0 of an engine's four contexts shares a region west of the first bank
+# pair, row 1 a region along the pair's inner side, each of 990 um2, so that
+# the rows' 373 um2 of flops fill 38% of it and the context muxes fit
+# between them.
 set window_region_area 247.5
 set window_west_zone {37.4 59.9}
 set window_inner_zone_start 37.4
-set window_grouping each
-if {[info exists ::env(R12_WINDOW_GROUPING)]} {
-  set window_grouping $::env(R12_WINDOW_GROUPING)
-}
+set window_grouping rows
 
 # Clock tree
 # Leaves of up to 30 sinks within 20 um: 14.7 fF of clock pins and about
@@ -25,16 +21,9 @@ set r12_tree_sink_cluster_diameter 20
 set r12_tree_gate_cluster_size 4
 set r12_tree_gate_cluster_diameter 30
 
-
 # Tree nets longer than this get repeaters; BUFx16f nets of 60 to 80 um
 # read 65 to 81 ps of slew at SS without them.
 set r12_tree_max_wire_um 60
-
-# Gate groups whose mean arrival lies further than this from the clock's
-# mean take their clock from another tree net, each micrometre to it
-# counted as this many ps.
-set r12_group_limit_ps 25
-set r12_group_ps_per_um 0.5
 
 # Sign-off's port register limit: 5% of the clk period, or 30 ps if wider
 set r12_port_skew_limit_ps 53.3
@@ -51,7 +40,6 @@ set r12_hold_margin_ps 10
 # margin go back to LVT before the next round.
 set leakage_slack_ps 120
 set leakage_setup_margin_ps 25
-set leakage_rounds 3
 
 # Electrical repair
 # Long nets read up to 70 ps faster at global route than once extracted, so
