@@ -51,6 +51,7 @@ define stage
 endef
 
 .PHONY: all synth core-size floorplan pdn place-global place cts route finish extract eco signoff views \
+        signoff-11 signoff-r12 views-11 views-r12 views-stages \
         eco1 eco1-src eco1-copy eco1-stages eco1-test-release eco1-handshake \
         early-ir ci-flow ci-checks check-floorplan check-floorplan-bad clean-stamps
 
@@ -149,20 +150,35 @@ eco1-stages:
 	$(call stage,9_gds,$(BUILD)/9_eco.gds,$(BUILD)/9_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/9_eco.def,$(BUILD)/9_eco.gds))
 	$(call stage,9_image,$(BUILD)/final_eco1.png,$(BUILD)/9_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/9_eco.def $(BUILD)/final_eco1.png $(IMAGE_LEFS))
 
-# Hand-off views of the ECO's database, each kind in an openroad session of
+# Hand-off views of a routed database, each kind in an openroad session of
 # its own: the abstract and netlists, Liberty for one corner a session, and
 # each mode's SDC as written out on this database. The SPEF serves every
-# corner, because the kit has one extraction rule set.
-VIEWS    := $(ECO1)/views
-FINAL    := $(ECO1)/9_eco
-VIEW_ENV := BUILD_DIR=$(ECO1) FINAL_STAGE=9_eco
+# corner, because the kit has one extraction rule set. make views builds
+# them for the hand-off database (release 1.1's 9_eco, or with views-r12
+# release 1.2's), in a make of its own with BUILD set to that release's
+# folder.
+VIEW_BUILD  ?= $(ECO1)
+VIEW_STAGE  ?= 9_eco
+VIEW_CHAINS ?= $(ECO1)/scan_chains.json
+VIEWS     = $(VIEW_BUILD)/views
+FINAL     = $(VIEW_BUILD)/$(VIEW_STAGE)
+VIEW_ENV  = BUILD_DIR=$(VIEW_BUILD) FINAL_STAGE=$(VIEW_STAGE)
 MODE_SDC := $(SDC) constraints/prs_func.sdc constraints/prs_shift.sdc constraints/prs_capture.sdc
 
 # $(call view_lib,CORNER) and $(call view_sdc,MODE)
 view_lib = $(call stage,views_lib_$(1),$(VIEWS)/prs_$(1).lib,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),$(VIEW_ENV) VIEW_STEP=liberty VIEW_CORNER=$(1) $(RUN_TCL) flow/views.tcl)
 view_sdc = $(call stage,views_sdc_$(1),$(VIEWS)/prs_$(1).sdc,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),$(VIEW_ENV) VIEW_STEP=sdc VIEW_MODE=$(1) $(RUN_TCL) flow/views.tcl)
 
-views: eco1
+views: views-11
+
+views-11: eco1
+	@$(MAKE) --no-print-directory views-stages BUILD=$(ECO1)
+
+views-r12: r12-eco
+	@$(MAKE) --no-print-directory views-stages BUILD=$(R12) VIEW_BUILD=$(R12) VIEW_STAGE=$(R12_FINAL) \
+	  VIEW_CHAINS=$(R12)/scan_chains_tree.json
+
+views-stages:
 	$(call stage,views_physical,$(VIEWS)/prs.lef $(VIEWS)/prs.v $(VIEWS)/prs_physical.v,$(FINAL).odb flow/views.tcl $(SETTINGS),$(VIEW_ENV) VIEW_STEP=physical $(RUN_TCL) flow/views.tcl)
 	$(call view_lib,ss)
 	$(call view_lib,tt)
@@ -174,7 +190,7 @@ views: eco1
 	@mkdir -p $(VIEWS)/constraints $(VIEWS)/grid
 	cp $(FINAL).gds $(VIEWS)/prs.gds
 	cp $(FINAL).spef $(VIEWS)/prs.spef
-	cp $(ECO1)/scan_chains.json $(VIEWS)/
+	cp $(VIEW_CHAINS) $(VIEWS)/scan_chains.json
 	cp $(MODE_SDC) $(VIEWS)/constraints/
 	cp --parents flow/pdn.tcl flow/prs/pdn.tcl $(VIEWS)/grid/
 
@@ -185,6 +201,7 @@ views: eco1
 R12          ?= build/$(DESIGN)_r12
 R12_PINS     := flow/r12/released_pins.txt
 R12_SETTINGS  = $(SETTINGS) flow/r12/settings.tcl
+R12_FINAL    ?= 7_eco
 
 r12-synth: eco1-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1)/src/design.json
@@ -254,7 +271,6 @@ r12-tree-report:
 	  $(RUN_TCL) flow/report_tree.tcl | grep '^tree:' | tee $(R12)/reports/tree_$(TREE_STAGE).rpt
 
 # Outline, macros and supply wires of the 1.2 database against release 1.1's
-R12_FINAL ?= 6_final
 r12-check-abstract:
 	@mkdir -p $(R12)/logs
 	ABSTRACT_DB=$(ECO1)/9_eco.odb ABSTRACT_TXT=$(R12)/abstract_released.txt $(RUN_TCL) flow/r12/abstract_facts.tcl > $(R12)/logs/abstract_released.log 2>&1
@@ -305,9 +321,11 @@ SIGNOFF_ARGS ?=
 SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
 ECO1_CHECKS = FINAL_DB=$(ECO1)/9_eco SCAN_CHAINS=$(ECO1)/scan_chains.json \
               SIZE_FLOORPLAN_DB=$(RELEASED)/2_floorplan.odb RESET_X_DESIGN=$(ECO1)/src/design.json \
-              CHECKS=build/checks_eco1
+              CHECKS=build/checks_eco1 VIEWS=$(ECO1)/views
 
-signoff: eco1 views eco1-handshake
+signoff: signoff-11
+
+signoff-11: eco1 views-11 eco1-handshake
 	@mkdir -p $(LOGS); status=0; \
 	$(MAKE) -k checks-database SCAN_STAGE=final > $(LOGS)/checks_final.log 2>&1 & checks=$$!; \
 	signoff run signoff/prs.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -317,6 +335,26 @@ signoff: eco1 views eco1-handshake
 	wait $$checks_eco1 || { status=1; echo "own checks of the ECO: FAILED"; }; \
 	echo "own checks of release 1.0, from $(LOGS)/checks_final.log:"; cat $(LOGS)/checks_final.log; \
 	echo "own checks of the ECO, from $(LOGS)/checks_eco1.log:"; cat $(LOGS)/checks_eco1.log; \
+	exit $$status
+
+# Release 1.2: its database from a clean checkout, its views, its sign-off
+# with the project's own checks beside it, and the checks that the outline,
+# pins, macros and grid are release 1.1's. Release 1.1's database is built
+# for the [frozen] start.
+SIGNOFF_R12_OUT  ?= build/signoff/$(DESIGN)_r12
+SIGNOFF_R12_ARGS ?= --record
+R12_CHECKS = FINAL_DB=$(R12)/$(R12_FINAL) SCAN_CHAINS=$(R12)/scan_chains_tree.json \
+             SIZE_FLOORPLAN_DB=$(R12)/2_floorplan.odb RESET_X_DESIGN=$(ECO1)/src/design.json \
+             CHECKS=build/checks_r12 VIEWS=$(R12)/views BUILD=$(R12)
+
+signoff-r12: eco1 r12-eco views-r12
+	@mkdir -p $(R12)/logs; status=0; \
+	$(MAKE) -k checks SCAN_STAGE=final $(R12_CHECKS) > $(R12)/logs/checks_r12.log 2>&1 & checks=$$!; \
+	signoff run signoff/prs_r12.toml --out $(SIGNOFF_R12_OUT) $(SIGNOFF_R12_ARGS) || status=1; \
+	wait $$checks || { status=1; echo "own checks of release 1.2: FAILED"; }; \
+	$(MAKE) r12-check-abstract r12-pins-check > $(R12)/logs/checks_abstract.log 2>&1 || { status=1; echo "outline, macros, grid or pins not as released: FAILED"; }; \
+	echo "own checks of release 1.2, from $(R12)/logs/checks_r12.log:"; cat $(R12)/logs/checks_r12.log; \
+	cat $(R12)/logs/checks_abstract.log; \
 	exit $$status
 
 # Static IR on the floorplan's grid, fed only at the bump landing areas, with

@@ -92,9 +92,9 @@ check-macro-hold-bad:
 	  $(PYTHON) scripts/check_macro_hold.py --case $$case --work $(CHECKS))
 
 # Hand-off views against the netlist and the pin plan, each read once
-check-views: views
+check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS)
 
-check-views-bad: views
+check-views-bad:
 	$(call reject,check-views,$(wildcard tests/cases/views_bad_*.json),\
 	  $(PYTHON) scripts/check_views.py --views $(VIEWS) --case $$case)

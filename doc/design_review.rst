@@ -374,9 +374,11 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
      - Nothing held gate groups to the mean, and 26 of the 54 ``clk`` chain
        ends lay in groups that were 35 to 48 ps off in release 1.1.
      - serious
-     - The tree stage moves a gate group's clock to a tree net that brings it
-       within 12 ps of the mean, and the restitch replaces a chain end whose
-       clock lies over 25 ps off by the nearest flop of its chain within it.
+     - The restitch replaces a chain end whose clock lies over 25 ps off by
+       the nearest flop of its chain within it. Moving a gate's clock to
+       another tree net, tried in the tree stage, left groups up to 50 ps
+       off and was dropped, so the groups stay as the builder leaves them
+       and remain the cause of most hold buffers.
      - release 1.2 run record (clock tree), sign-off ``clocks``
    * - P6
      - Release 1.2 had no repair on the routed database's own extraction,

@@ -469,18 +469,19 @@ record, size record):
 Window rows
 ~~~~~~~~~~~
 
-Each window row gets a region of 247.5 um2. A row's 256 scan flops and its
-clock gate take 93.6 um2, so they fill 38% of it, and the rest is left for
-the context and load muxes that the placer pulls in (the regions are
-inclusive). The band between the header buffer and the first bank is 22.5 um
-wide (37.4 to 59.9 um, each side kept 2 um clear of the macros) and 44.3 um
-high up to the bank's top edge plus halo, so it takes the four row-0 regions
-of an engine, 22.5 x 11.1 um each, one over the other. The four row-1 regions
-run east from the header buffer between the banks' top edge and the centre
-band, 15.5 x 15.9 um each, from 37.4 to 99.6 um. Engine 1 is the mirror
-image. A row therefore lies on one side of its bank pair, and the four
-contexts' copies of a row lie side by side, so that each bit of the 4:1
-context mux takes its inputs from four regions within about 35 um.
+Each engine's window rows get two regions: one holds row 0 of all four
+contexts, the other row 1. A row's 256 scan flops and its clock gate take
+93.6 um2, so four rows take 374 um2, and each region is 990 um2 (four times
+247.5 um2), which the flops fill to 38%. The rest is left for the context
+and load muxes that the placer pulls in. The band between the header
+buffer and the first bank is 22.5 um wide (37.4 to 59.9 um, each side kept
+2 um clear of the macros) and 44.3 um high up to the bank's top edge plus
+halo, so it takes the row-0 region. The row-1 region runs east from the
+header buffer between the banks' top edge and the centre band, 62.2 x
+15.9 um, from 37.4 to 99.6 um. Engine 1 is the mirror image. A row
+therefore lies on one side of its bank pair, and the four contexts' copies
+of a row share a region, so that each bit of the 4:1 context mux finds its
+four inputs side by side as the placer arranges them.
 
 .. list-table::
    :header-rows: 1
@@ -489,14 +490,20 @@ context mux takes its inputs from four regions within about 35 um.
      - cells
      - size (um)
      - flop share
-   * - row 0, contexts 0 to 3 (each)
-     - 257
-     - 22.5 x 11.07
+   * - row 0 of contexts 0 to 3
+     - 1,028
+     - 22.5 x 44.28
      - 38%
-   * - row 1, contexts 0 to 3 (each)
-     - 257
-     - 15.54 x 15.93
+   * - row 1 of contexts 0 to 3
+     - 1,028
+     - 62.15 x 15.93
      - 38%
+
+A first trial gave each row a region of its own (22.5 x 11.07 um for row 0
+and 15.5 x 15.9 um for row 1, four of each side by side). Its wire length
+at global placement was 28% above that of a placement without regions,
+against 15% with the shared regions, because each header buffer read bit
+and each context mux bit then spanned up to eight regions.
 
 Global placement diverges on this version of the placer once regions are in
 the database (GPL-0305). The rows are therefore placed in two passes. A
@@ -517,8 +524,9 @@ Clock tree
 ~~~~~~~~~~
 
 The leaves are ``BUFx8`` with clusters of at most 30 sinks within 20 um. A
-cluster inside a row region is about 5 x 5 um, so a leaf drives 30 clock
-pins of 0.49 fF and about 20 um of wire at 0.185 fF/um, 18.4 fF in all.
+row's 256 flops share their region with three other rows, so 30 of them
+lie within about 17 um, and a leaf drives 30 clock pins of 0.49 fF and
+about 20 um of wire at 0.185 fF/um, 18.4 fF in all.
 ``BUFx8`` drives that with about 26 ps of slew at TT and 38 ps at SS, which
 leaves room under the 60 ps limit for the wire's own RC at the far pins. The
 tree cells above the leaves are ``BUFx12`` and ``BUFx8``, the root a
@@ -566,9 +574,9 @@ therefore not reached on this structure unless the top tree stays at two
 levels, and the first run's tree report decides it.
 
 The spread inside a gate group comes from the leaves' different distances
-to the gate. Inside a 250 um2 region a subtree's branches differ by a few
-micrometres, so a group's spread should fall from up to 156 ps to the
-leaves' own differences in load, about 10 ps.
+to the gate. Inside a region of 22.5 x 44 um or 62 x 16 um, with no bank to
+go round, a subtree's branches differ by tens of micrometres at most, so a
+group's spread should fall from up to 156 ps to about 20 ps.
 
 Scan chains
 ~~~~~~~~~~~

@@ -7,12 +7,13 @@ patience = 4
 # A placed database can stand in for the final one while working: -D final=4_place
 [vars]
 source = "build/prs_eco1/src"
-final = "6_final"
+build = "build/prs_r12"
+final = "7_eco"
 
 [files]
 synth = "build/prs_eco1/1_synth.v"
-odb = "build/prs_r12/$final.odb"
-gds = "build/prs_r12/$final.gds"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
 
 # Chip integration's abstract stays as released
 [frozen]
