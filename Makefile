@@ -237,7 +237,7 @@ r12-stages-cts: r12-stages-place
 	$(call stage,5_1_cts,$(BUILD)/5_1_cts.odb,$(BUILD)/5_0_tree.odb flow/r12/cts.tcl flow/r12/tree_checks.tcl flow/r12/leakage.tcl flow/scan.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts.tcl)
 
 r12-stages-route: r12-stages-cts
-	$(call stage,5_2_route,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def,$(BUILD)/5_1_cts.odb flow/r12/route.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/route.tcl)
+	$(call stage,5_2_route,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def,$(BUILD)/5_1_cts.odb flow/r12/route.tcl flow/prs/clocks.tcl flow/prs/routing.tcl flow/r12/routing.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/route.tcl)
 
 # CI: the 1.2 flow through global placement, with the floorplan and scan rules
 r12-ci-flow: r12-synth

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/prs/clocks.tcl
 source flow/prs/routing.tcl
+source flow/r12/routing.tcl
 source flow/r12/settings.tcl
 set ::clock_tree_built 1
 read_design $build/5_1_cts.odb

@@ -1,0 +1,7 @@
+# Release 1.2 routing settings, read after flow/prs/routing.tcl
+
+# The window rows' regions send the context buses east across the first
+# bank pair, and with release 1.0's capacity reductions global routing kept
+# 425 overflows on the horizontal layers after five extra iterations (M2
+# 140, M4 135, M6 146). With these, 5 were left.
+set route_layer_adjustments {M2 0.2 M3 0.3 M4 0.15 M5 0.2 M6 0.05 M7 0.1}
