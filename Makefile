@@ -150,6 +150,12 @@ eco1-stages:
 	$(call stage,9_gds,$(BUILD)/9_eco.gds,$(BUILD)/9_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/9_eco.def,$(BUILD)/9_eco.gds))
 	$(call stage,9_image,$(BUILD)/final_eco1.png,$(BUILD)/9_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/9_eco.def $(BUILD)/final_eco1.png $(IMAGE_LEFS))
 
+# Release 1.2's folder and final stage, which the views and sign-off below
+# need before the release's own stages further down
+R12          ?= build/$(DESIGN)_r12
+R12_FINAL    ?= 7_eco
+R12_FINAL_TARGET = $(if $(filter 6_final,$(R12_FINAL)),r12-finish,r12-eco)
+
 # Hand-off views of a routed database, each kind in an openroad session of
 # its own: the abstract and netlists, Liberty for one corner a session, and
 # each mode's SDC as written out on this database. The SPEF serves every
@@ -174,7 +180,7 @@ views: views-11
 views-11: eco1
 	@$(MAKE) --no-print-directory views-stages BUILD=$(ECO1)
 
-views-r12: r12-eco
+views-r12: $(R12_FINAL_TARGET)
 	@$(MAKE) --no-print-directory views-stages BUILD=$(R12) VIEW_BUILD=$(R12) VIEW_STAGE=$(R12_FINAL) \
 	  VIEW_CHAINS=$(R12)/scan_chains_tree.json
 
@@ -198,10 +204,8 @@ views-stages:
 # the released outline, pins, macros and grid. It starts from release 1.1's
 # synthesis, and its settings are files of their own, so that the stages of
 # releases 1.0 and 1.1 keep their inputs.
-R12          ?= build/$(DESIGN)_r12
 R12_PINS     := flow/r12/released_pins.txt
 R12_SETTINGS  = $(SETTINGS) flow/r12/settings.tcl
-R12_FINAL    ?= 7_eco
 
 r12-synth: eco1-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1)/src/design.json
@@ -347,7 +351,7 @@ R12_CHECKS = FINAL_DB=$(R12)/$(R12_FINAL) SCAN_CHAINS=$(R12)/scan_chains_tree.js
              SIZE_FLOORPLAN_DB=$(R12)/2_floorplan.odb RESET_X_DESIGN=$(ECO1)/src/design.json \
              CHECKS=build/checks_r12 VIEWS=$(R12)/views BUILD=$(R12)
 
-signoff-r12: eco1 r12-eco views-r12
+signoff-r12: eco1 $(R12_FINAL_TARGET) views-r12
 	@mkdir -p $(R12)/logs; status=0; \
 	$(MAKE) -k checks SCAN_STAGE=final $(R12_CHECKS) > $(R12)/logs/checks_r12.log 2>&1 & checks=$$!; \
 	signoff run signoff/prs_r12.toml --out $(SIGNOFF_R12_OUT) $(SIGNOFF_R12_ARGS) || status=1; \
