@@ -115,3 +115,147 @@ estimated again the worst path was -233 ps, and hold repair could not fix
 -95 ps on it. The step now estimates parasitics after each batch and before
 each revert pass, and setup repair runs again after it. In trial B it moved
 44,041 cells to RVT.
+
+Release run
+-----------
+
+``make r12-eco`` ran in a fresh clone whose build folder started empty and
+had just rebuilt releases 1.0 and 1.1 (release 1.1's ``9_eco`` came out
+with the same sha256 as before). Its first route, at f3e4010, spent over 30
+minutes in global routing's congestion iterations, and a probe of the same
+placement kept 425 overflows on M2, M4 and M6 after five extra iterations,
+all where the row regions send the context buses east across the first bank
+pair. The route stage was stopped, the capacity reductions on those layers
+lowered (``flow/r12/routing.tcl``, 5 overflows in the probe), and the same
+clone went on at e0ec2c9 from ``5_2_route``, the stages before it up to
+date by content. Global route then read -191 ps at SS, repair closed it to
++11.0 ps (hold +10.1 ps, 43 hold buffers), and the extracted routed
+database read -42.3 ps, which release 1.0's first ECO round (``7_eco``)
+repaired. ``make signoff-r12`` at 2a38964 then signed off ``7_eco``:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 5 unread inputs: scan_in[0], scan_in[12], scan_in[26], scan_in[2], scan_in[3]
+   FAIL  electrical   fail slew/func/SS: 15 pins over; worst _90398_/A1 0.5279 ns (at most 0.32)
+                      fail capacitance/func/SS: 1 pins over; worst wire24615/Y 26.42 fF (at most 23.04)
+   FAIL  slack        fail setup/func/SS: -0.050957 ns, u_eng1.u_context.select[30] to u_eng1.u_context.lookahead[99]; 16 of 27045 endpoints miss
+   PASS  clocks       24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  goals        7 of 8 items passed: fail setup_slack_ns: -0.050957 (at least 0.01)
+   SIGNOFF FAIL prs_r12 (not signed off): 25 passed; failed: structure, slack, electrical, goals
+
+The own scan check failed on six chains (0, 2, 3, 11, 12 and 26), and the
+views check on the same five ``scan_in`` ports. These are the chains whose
+head or tail the restitch replaced: the new head never took the ``scan_in``
+net and the new tail never took ``scan_out``. The fault is fixed in
+``flow/r12/scan_order.tcl`` after the run, and that fix has not been run.
+Reset X, size, SLVT share and the macro hold check at FF pass (worst
+36.9 ps), as do the outline, macro and grid comparison and the pin list.
+
+Before and after
+----------------
+
+Release 1.1 from its release run (``9_eco``, 876059e); release 1.2 from
+this run (``7_eco``, 2a38964). Cells by kind are the size check's, tree
+figures ``flow/report_tree.tcl`` on each database's extraction, the rest
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - target
+   * - placed standard cells
+     - 63,173
+     - 59,553
+     -
+   * - logic, flops, clock gates
+     - 37,794, 12,877, 99
+     - 37,203, 12,877, 99
+     -
+   * - clock buffers and inverters
+     - 2,401
+     - 1,171
+     - at most 1,200 (met)
+   * - hold buffers
+     - 3,643
+     - 2,056
+     - at most 1,800 (missed)
+   * - repair and port buffers
+     - 6,359
+     - 6,147
+     -
+   * - Vt flavours (LVT, RVT, SLVT)
+     - 56,407, 5,109, 1,657
+     - 10,549, 46,670, 2,334
+     -
+   * - mean ``clk`` register arrival at SS / FF
+     - 406.2 / 212.0 ps
+     - 370.6 / 199.4 ps
+     - at most 300 ps (missed)
+   * - widest spread inside a clock-gate group at SS
+     - 123.2 ps (a window row), 17 groups over 40 ps
+     - 20.9 ps (an ingress queue entry), none over 40 ps
+     - at most 40 ps (met)
+   * - spread of the ungated ``clk`` registers at SS
+     - 91.9 ps
+     - 59.4 ps
+     -
+   * - port register skew
+     - met after the second ECO round moved three clock pins
+     - 33.2 ps against 53.3 ps, no clock pin moved after the tree
+     - met by the tree (met)
+   * - power at the workload, SS
+     - 54.34 mW
+     - 52.47 mW
+     - at most 52.5 mW (met)
+   * - clock, sequential, combinational, macros (mW)
+     - 3.56, 4.87, 8.77, 37.13
+     - 2.64, 4.26, 8.41, 37.16
+     -
+   * - leakage (mW)
+     - 2.56
+     - 2.01
+     -
+   * - standard-cell area
+     - 9,923.9 um2
+     - 9,431.9 um2
+     - at most 9,500 um2 (met)
+   * - wire length
+     - 657,328 um
+     - 663,715 um
+     -
+   * - setup WNS at SS
+     - +10.6 ps
+     - -51.0 ps (16 endpoints of the transition loop)
+     - at least +10 ps (missed)
+   * - hold WNS, worst corner
+     - +7.5 ps (FF)
+     - +10.1 ps (FF)
+     - at least +5 ps (met)
+   * - slew
+     - repaired by the project's own load split
+     - 15 pins over 320 ps at SS (worst 528 ps), one pin over its
+       capacitance limit, with the flow's repair alone
+     - met by the flow's repair (missed)
+   * - static IR drop, VDD / VSS
+     - 1.250% / 1.224%
+     - 1.206% / 1.234%
+     -
+   * - clock pin slew at TT
+     - 46.7 ps
+     - 43.7 ps
+     -
+
+The setup misses are on the transition loop from ``select`` to
+``lookahead`` in engine 1. We have not read those paths cell by cell; the
+likely cause is the RVT step, which kept only 25 ps of margin on placement
+parasitics, where global route then read -191 ps. The slew misses are on
+nets that repair at global route judged within the limit, and they were
+not read either. Both need another pass of the stages after the tree, which this
+session did not have.
+
+Not run: the review draws with other DRC seeds, the views of release 1.2
+as a hand-off, and the fixed restitch.

@@ -221,3 +221,15 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 0 router markers; routing, lvs and drc pass
      - 9,924 cells, 63,173 placed
      - handshake ECO
+   * - release 1.2 run: ``make r12-eco`` and ``make signoff-r12`` in a fresh
+       clone, routing restarted once after the capacity change
+     - f3e4010, then e0ec2c9 and 2a38964
+     - ``7_eco``; SIGNOFF FAIL prs_r12 (25 passed; failed structure, slack,
+       electrical, goals); own scan check fails on six chains
+     - -51.0
+     - -425
+     - +10.1 at FF
+     - 5 in a probe after five extra iterations, 0 reported
+     - 0 router markers; routing, lvs and drc pass
+     - 9,432 cells, 59,553 placed
+     - release 1.2

@@ -185,6 +185,8 @@ proc restitch_by_leaf {json_file} {
     if {[llength $run]} {
       lappend runs $run
     }
+    set scan_in_net [[[lindex $members 0] findITerm SI] getNet]
+    set old_tail_net [[[lindex $members end] findITerm QN] getNet]
     set ordered [list $head]
     foreach run $runs {
       lappend ordered {*}[leaf_order $run [centre [list [lindex $ordered end]]]]
@@ -208,6 +210,24 @@ proc restitch_by_leaf {json_file} {
       set scan_input [[lindex $ordered $index] findITerm SI]
       lappend old_nets [$scan_input getNet]
       $scan_input connect $net
+    }
+
+    # A replaced head takes the scan_in net, and a replaced tail drives
+    # scan_out, directly or through the port's buffer.
+    [$head findITerm SI] connect $scan_in_net
+    if {$tail ne [lindex $members end]} {
+      set tail_net [[$tail findITerm QN] getNet]
+      set scan_out [$block findBTerm "scan_out\[$chain\]"]
+      foreach iterm [$old_tail_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+            && [[$inst findITerm Y] getNet] eq [$scan_out getNet]} {
+          $iterm connect $tail_net
+        }
+      }
+      if {[$scan_out getNet] eq $old_tail_net} {
+        $scan_out connect $tail_net
+      }
     }
     lappend records [list $chain $clock [lmap inst $ordered {netlist_name [$inst getName]}]]
   }
