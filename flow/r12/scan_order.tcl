@@ -218,15 +218,26 @@ proc restitch_by_leaf {json_file} {
     if {$tail ne [lindex $members end]} {
       set tail_net [[$tail findITerm QN] getNet]
       set scan_out [$block findBTerm "scan_out\[$chain\]"]
-      foreach iterm [$old_tail_net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-            && [[$inst findITerm Y] getNet] eq [$scan_out getNet]} {
-          $iterm connect $tail_net
+      # Back from the port through its buffers to the old tail's net
+      set net [$scan_out getNet]
+      set input ""
+      while {$net ne $old_tail_net} {
+        set input ""
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set input [$inst findITerm A]
+          }
         }
+        if {$input eq ""} {
+          error "scan: scan_out\[$chain\] is not reached from [[lindex $members end] getName] through buffers"
+        }
+        set net [$input getNet]
       }
-      if {[$scan_out getNet] eq $old_tail_net} {
+      if {$input eq ""} {
         $scan_out connect $tail_net
+      } else {
+        $input connect $tail_net
       }
     }
     lappend records [list $chain $clock [lmap inst $ordered {netlist_name [$inst getName]}]]
