@@ -51,7 +51,7 @@ define stage
 endef
 
 .PHONY: all synth core-size floorplan pdn place-global place cts route finish extract eco signoff views \
-        signoff-11 signoff-r12 views-11 views-r12 views-stages \
+        signoff-11 signoff-r12 views-11 views-r12 views-stages r12-vt r12-stages-vt \
         eco1 eco1-src eco1-copy eco1-stages eco1-test-release eco1-handshake \
         early-ir ci-flow ci-checks check-floorplan check-floorplan-bad clean-stamps
 
@@ -153,8 +153,8 @@ eco1-stages:
 # Release 1.2's folder and final stage, which the views and sign-off below
 # need before the release's own stages further down
 R12          ?= build/$(DESIGN)_r12
-R12_FINAL    ?= 7_eco
-R12_FINAL_TARGET = $(if $(filter 6_final,$(R12_FINAL)),r12-finish,r12-eco)
+R12_FINAL    ?= 8_vt
+R12_FINAL_TARGET = $(if $(filter 6_final,$(R12_FINAL)),r12-finish,$(if $(filter 7_eco,$(R12_FINAL)),r12-eco,r12-vt))
 
 # Hand-off views of a routed database, each kind in an openroad session of
 # its own: the abstract and netlists, Liberty for one corner a session, and
@@ -241,7 +241,7 @@ r12-stages-cts: r12-stages-place
 	$(call stage,5_1_cts,$(BUILD)/5_1_cts.odb,$(BUILD)/5_0_tree.odb flow/r12/cts.tcl flow/r12/tree_checks.tcl flow/r12/leakage.tcl flow/scan.tcl flow/prs/clocks.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/cts.tcl)
 
 r12-stages-route: r12-stages-cts
-	$(call stage,5_2_route,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def,$(BUILD)/5_1_cts.odb flow/r12/route.tcl flow/prs/clocks.tcl flow/prs/routing.tcl flow/r12/routing.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/route.tcl)
+	$(call stage,5_2_route,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def,$(BUILD)/5_1_cts.odb flow/r12/route.tcl flow/prs/clocks.tcl flow/prs/routing.tcl flow/r12/routing.tcl flow/r12/revert.tcl $(SDC) $(R12_SETTINGS),$(RUN_TCL) flow/r12/route.tcl)
 
 # CI: the 1.2 flow through global placement, with the floorplan and scan rules
 r12-ci-flow: r12-synth
@@ -266,6 +266,17 @@ r12-stages-eco: r12-stages-finish
 	$(call stage,7_spef,$(BUILD)/7_eco.spef,$(BUILD)/7_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=7_eco $(RUN_TCL) flow/extract.tcl)
 	$(call stage,7_gds,$(BUILD)/7_eco.gds,$(BUILD)/7_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/7_eco.def,$(BUILD)/7_eco.gds))
 	$(call stage,7_image,$(BUILD)/final_eco.png,$(BUILD)/7_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/7_eco.def $(BUILD)/final_eco.png $(IMAGE_LEFS))
+
+# Flavour swaps on the ECO round's database and its extraction: setup on
+# release 1.2's own target, leakage where the slack allows
+r12-vt: r12-synth
+	@$(MAKE) --no-print-directory r12-stages-vt BUILD=$(R12)
+
+r12-stages-vt: r12-stages-eco
+	$(call stage,8_vt,$(BUILD)/8_vt.odb $(BUILD)/8_vt.def $(BUILD)/8_vt.v,$(BUILD)/7_eco.odb $(BUILD)/7_eco.spef flow/r12/vt_route.tcl flow/r12/leakage.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),VT_START=7_eco $(RUN_TCL) flow/r12/vt_route.tcl)
+	$(call stage,8_spef,$(BUILD)/8_vt.spef,$(BUILD)/8_vt.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=8_vt $(RUN_TCL) flow/extract.tcl)
+	$(call stage,8_gds,$(BUILD)/8_vt.gds,$(BUILD)/8_vt.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/8_vt.def,$(BUILD)/8_vt.gds))
+	$(call stage,8_image,$(BUILD)/final_vt.png,$(BUILD)/8_vt.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/8_vt.def $(BUILD)/final_vt.png $(IMAGE_LEFS))
 
 # Clock tree figures of a 1.2 database: TREE_STAGE=5_1_cts on placement
 # parasitics, or a routed stage with its extraction
@@ -354,7 +365,7 @@ R12_CHECKS = FINAL_DB=$(R12)/$(R12_FINAL) SCAN_CHAINS=$(R12)/scan_chains_tree.js
 signoff-r12: eco1 $(R12_FINAL_TARGET) views-r12
 	@mkdir -p $(R12)/logs; status=0; \
 	$(MAKE) -k checks SCAN_STAGE=final $(R12_CHECKS) > $(R12)/logs/checks_r12.log 2>&1 & checks=$$!; \
-	signoff run signoff/prs_r12.toml --out $(SIGNOFF_R12_OUT) $(SIGNOFF_R12_ARGS) || status=1; \
+	signoff run signoff/prs_r12.toml -D final=$(R12_FINAL) --out $(SIGNOFF_R12_OUT) $(SIGNOFF_R12_ARGS) || status=1; \
 	wait $$checks || { status=1; echo "own checks of release 1.2: FAILED"; }; \
 	$(MAKE) r12-check-abstract r12-pins-check > $(R12)/logs/checks_abstract.log 2>&1 || { status=1; echo "outline, macros, grid or pins not as released: FAILED"; }; \
 	echo "own checks of release 1.2, from $(R12)/logs/checks_r12.log:"; cat $(R12)/logs/checks_r12.log; \

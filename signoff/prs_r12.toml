@@ -8,7 +8,7 @@ patience = 4
 [vars]
 source = "build/prs_eco1/src"
 build = "build/prs_r12"
-final = "7_eco"
+final = "8_vt"
 
 [files]
 synth = "build/prs_eco1/1_synth.v"

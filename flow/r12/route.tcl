@@ -4,6 +4,7 @@ source flow/prs/clocks.tcl
 source flow/prs/routing.tcl
 source flow/r12/routing.tcl
 source flow/r12/settings.tcl
+source flow/r12/revert.tcl
 set ::clock_tree_built 1
 read_design $build/5_1_cts.odb
 dont_use_cells
@@ -33,6 +34,7 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
   > $build/reports/route_global_hold.rpt
 
 # Repair on global route parasitics
+leakage_revert route $route_revert_margin_ps -global_routing
 repair_design -slew_margin $route_slew_margin_pct -max_wire_length $r12_max_wire_um
 global_route -start_incremental
 detailed_placement
@@ -45,7 +47,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_timing.rpt
 
+# Slew and capacitance again, on the wires that the timing repair's cells
+# and their legalisation have rerouted
 estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin_pct -max_wire_length $r12_max_wire_um
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_final.rpt
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 report_tns
 report_wns
 report_worst_slack -max
