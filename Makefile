@@ -267,13 +267,16 @@ r12-stages-eco: r12-stages-finish
 	$(call stage,7_gds,$(BUILD)/7_eco.gds,$(BUILD)/7_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/7_eco.def,$(BUILD)/7_eco.gds))
 	$(call stage,7_image,$(BUILD)/final_eco.png,$(BUILD)/7_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/7_eco.def $(BUILD)/final_eco.png $(IMAGE_LEFS))
 
-# Flavour swaps on the ECO round's database and its extraction: setup on
-# release 1.2's own target, leakage where the slack allows
+# Flavour swaps on the finished database and its extraction: setup on
+# release 1.2's own target, leakage where the slack allows, slew drivers.
+# Release 1.0's ECO round (7_eco above) repairs on global route parasitics,
+# which on release 1.2 read 50 to 60 ps kinder than extraction; it is kept
+# to be run by hand and is not on the path to sign-off.
 r12-vt: r12-synth
 	@$(MAKE) --no-print-directory r12-stages-vt BUILD=$(R12)
 
-r12-stages-vt: r12-stages-eco
-	$(call stage,8_vt,$(BUILD)/8_vt.odb $(BUILD)/8_vt.def $(BUILD)/8_vt.v,$(BUILD)/7_eco.odb $(BUILD)/7_eco.spef flow/r12/vt_route.tcl flow/r12/leakage.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),VT_START=7_eco $(RUN_TCL) flow/r12/vt_route.tcl)
+r12-stages-vt: r12-stages-finish
+	$(call stage,8_vt,$(BUILD)/8_vt.odb $(BUILD)/8_vt.def $(BUILD)/8_vt.v,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/r12/vt_route.tcl flow/r12/leakage.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),VT_START=6_final $(RUN_TCL) flow/r12/vt_route.tcl)
 	$(call stage,8_spef,$(BUILD)/8_vt.spef,$(BUILD)/8_vt.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=8_vt $(RUN_TCL) flow/extract.tcl)
 	$(call stage,8_gds,$(BUILD)/8_vt.gds,$(BUILD)/8_vt.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/8_vt.def,$(BUILD)/8_vt.gds))
 	$(call stage,8_image,$(BUILD)/final_vt.png,$(BUILD)/8_vt.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/8_vt.def $(BUILD)/final_vt.png $(IMAGE_LEFS))

@@ -659,6 +659,29 @@ under 25 ps go back to LVT, path by path until none is left. Clock gates and
 clock buffers keep LVT, since a slower tree moves latency and hold. Hold
 repair follows, so the slower cells also take some hold buffers' place.
 
+Placement parasitics judge this step too kindly. On the first release run
+global route read the transition loop at -191 ps, its repair reached
++11.0 ps there, and the extracted routed database read -42.3 ps (run record
+Release 1.2, section Release run). The flow therefore checks the step twice
+more, each time on better parasitics:
+
+- At global route, before any repair, RVT cells on paths under 60 ps go
+  back to LVT, and the repair there aims at 60 ps instead of 20 ps. The
+  60 ps is the 53 ps that extraction read worse than global route on the
+  first release run, with the goal's 10 ps on top, rounded down.
+  Slew is repaired once more after the timing repair, since the timing
+  repair's cells and their legalisation reroute nets that the first slew
+  repair had passed.
+- After the ECO round, a stage of flavour swaps (``8_vt``) reads the
+  routed database with its own extraction. A swap keeps the footprint,
+  pins and wires, so that extraction stays valid and the stage times as
+  sign-off does. LVT logic cells and flops whose outputs keep 100 ps of
+  setup slack take their RVT twin, then cells on paths under 15 ps take
+  the next faster flavour (RVT to LVT, LVT to SLVT), in rounds, flops,
+  clock gates and clock cells excepted. The stage reports hold at FF
+  afterwards; a faster cell only sits on a long path, where hold has
+  room.
+
 Expected figures
 ~~~~~~~~~~~~~~~~
 

@@ -257,5 +257,59 @@ nets that repair at global route judged within the limit, and they were
 not read either. Both need another pass of the stages after the tree, which this
 session did not have.
 
-Not run: the review draws with other DRC seeds, the views of release 1.2
-as a hand-off, and the fixed restitch.
+Reading the release run
+-----------------------
+
+The worst setup paths of the routed database (``6_final`` and its
+extraction, before the ECO round) were read cell by cell, and their global
+route timing beside them (the same database routed globally again):
+
+- All 60 worst endpoints are ``lookahead`` registers of the two engines'
+  contexts, fed from ``select`` and ``p3_field_merge`` through fanouts of
+  19 to 30 loads and six to ten RVT logic cells. Extraction read the worst
+  of them 67 ps worse than global route: 37 ps in the data path, 18 ps
+  less capture clock delay and 12 ps more setup time on the other edge.
+  Over the whole design the gap was 53 ps (+11.0 ps at global route,
+  -42.3 ps extracted).
+- The release 1.0 ECO round reads the block's extraction first, but its
+  repair and SLVT swaps run after its incremental global route, on global
+  route parasitics, where the worst path read -1.2 ps; it could not see the
+  misses that sign-off then found.
+- The slew misses are on eight nets: five small drivers (``AOI22x1``,
+  ``AND3x1``, ``BUFx2``) whose routed wires carry 19 to 31 fF for 28 to
+  55 um between their pins, and two placement buffers with 87 and 93 loads.
+  Estimated from global routing on the finished database, the worst read
+  422 ps, over the limit, so global route did not hide them; the route
+  stage's last slew repair ran before its timing repair, whose cells were
+  then legalised and their nets rerouted, and nothing checked slew after
+  that.
+- Within the ungated ``clk`` registers the launch of the worst path arrives
+  up to 77 ps after its capture, on a branch with a repeater that the tree
+  stage adds to tree nets over 60 um. Without the repeaters (and with the
+  builder's own repair instead) the ungated spread at the tree stage grew
+  from 58.1 to 79.8 ps and 74.6 ps and the mean arrival from 422.8 to 449.6
+  and 452.4 ps, so the repeaters stay.
+- The chain that the scan fix left failing (chain 11) reached ``scan_out``
+  through three buffers in series; the restitch now walks back from the
+  port through any number of them. The scan shift check passes all 28
+  chains on the new tree database.
+
+Changes for the second release run
+----------------------------------
+
+- Global route: before repair, RVT cells on paths under 60 ps go back to
+  LVT, in passes until none is left (``flow/r12/revert.tcl``); repair aims
+  at 60 ps; slew is repaired once more after the timing repair. A cell swap
+  after global route leaves the estimator with a record of changed nets
+  that the routing estimate does not clear, and the next repair stops on
+  EST-0104; a placement estimate before the routing one clears it.
+- After the ECO round, the flavour swap stage ``8_vt``
+  (``flow/r12/vt_route.tcl``, plan section Release 1.2 implementation,
+  Leakage). On the release run's ``7_eco`` it moved 4,643 LVT cells with
+  100 ps of slack to RVT (-51.9 to -79.2 ps), then 536 cells one flavour
+  faster in two rounds, and ended at +16.9 ps setup at SS and +9.7 ps hold,
+  figures that a fresh extraction of its output repeated exactly. Its
+  power at SS with the timer's default activity fell from 109.0 to
+  108.0 mW (leakage 1.95 to 1.92 mW, combinational internal power 26.2
+  to 25.6 mW); the workload's figure comes from sign-off.
+

@@ -35,6 +35,7 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
 
 # Repair on global route parasitics
 leakage_revert route $route_revert_margin_ps -global_routing
+set_max_fanout $route_max_fanout [current_design]
 repair_design -slew_margin $route_slew_margin_pct -max_wire_length $r12_max_wire_um
 global_route -start_incremental
 detailed_placement

@@ -16,7 +16,8 @@ budgets_follow_tree
 # Setup: cells on paths under the target take the next faster flavour (RVT
 # to LVT, then LVT to SLVT), flops, clock gates and clock cells excepted.
 # Leakage: LVT cells whose outputs keep the slack below take their RVT twin,
-# and go back if a path through them falls under the setup target.
+# and go back if a path through them falls under the setup target. Slew:
+# drivers of nets over the limit take the next faster flavour.
 set vt_setup_target_ps 15
 set vt_setup_rounds 6
 set vt_leakage_slack_ps 100
@@ -104,6 +105,40 @@ for {set round 1} {$round <= $vt_setup_rounds} {incr round} {
   report_worst_slack -max
 }
 vt_report "after the setup rounds, $faster swaps"
+
+# Slew: the driver of a net with a pin over the limit takes the next faster
+# flavour, which drives its wire harder, two rounds at most
+proc slew_drivers {file} {
+  report_check_types -max_slew -violators > $file
+  set drivers {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        dict set drivers [get_full_name [get_cells -of_objects $other]] 1
+      }
+    }
+  }
+  close $stream
+  return [dict keys $drivers]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set swap {}
+  foreach name [slew_drivers $build/reports/vt_slew_$round.rpt] {
+    set twin [faster_twin $name]
+    if {$twin ne ""} {
+      dict set swap $name $twin
+    }
+  }
+  puts "vt: slew round $round, [dict size $swap] drivers one flavour faster"
+  if {[dict size $swap] == 0} break
+  dict for {name twin} $swap {
+    replace_cell [get_cells $name] $twin
+  }
+}
 
 # Hold at FF after the faster cells
 set short 0
