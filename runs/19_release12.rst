@@ -152,6 +152,73 @@ net and the new tail never took ``scan_out``. The fault is fixed in
 Reset X, size, SLVT share and the macro hold check at FF pass (worst
 36.9 ps), as do the outline, macro and grid comparison and the pin list.
 
+Second run (development folder)
+-------------------------------
+
+The changes above ran in the development folder from ``5_0_tree`` (the
+scan fix) at a06f279, with the stages before it up to date by content:
+
+- Tree stage: 6 chain ends replaced, shift steps between leaves 4,307 in
+  placement order and 1,024 in leaf order; 2,001 hold buffers at the tree
+  stage (all ``BUFx2`` RVT), 44,277 cells to RVT, mean ``clk`` register
+  arrival 420.0 ps at SS on placement parasitics, no port register over
+  53.3 ps.
+- Global route read -188.2 ps at SS and -5.6 ps hold at FF. The revert put
+  2,824 cells back to LVT in eight passes (-188.2, -90.2, -79.0, -57.7 and
+  then -57.6 ps); slew repair added 606 buffers and resized 125 cells;
+  setup repair found 558 endpoints under 60 ps and stopped at +11.8 ps
+  (RSZ-0062), with 47 hold buffers; the last slew repair added 121
+  buffers, and four pins of one net stayed over the limit on global route
+  parasitics.
+- The routed database read -19.4 ps at SS (TNS -215.8 ps) and +7.3 ps hold
+  on its extraction, with 15 pins over the slew limit, the worst 331.6 ps,
+  all on two nets: a ``BUFx10`` placement buffer with 93 loads and a
+  ``BUFx2`` placement buffer that drives one window row bit of four
+  contexts.
+- Release 1.0's ECO round (``7_eco``) then found 10 slew violations on
+  global route parasitics, inserted 10 repeaters, one of them an
+  ``HB2xp67`` hold buffer, which the round offers to its slew repair, and 4
+  hold buffers. On its extraction the repeater's net read 421.5 ps and a
+  scan input +0.55 ps of hold, which the round had not seen.
+  ``8_vt`` on that database reached +15.4 ps of setup, but hold stayed at
+  +0.55 ps.
+- ``8_vt`` on the finished database (``6_final``) instead moved 7,073 LVT
+  cells to RVT, then 1,837, 125 and 4 cells one flavour faster, and gave
+  two slew drivers a faster flavour: +15.5 ps at SS, +8.0 ps hold at FF, no
+  hold path under 5 ps, and the 93-load net still 9 ps over the limit at
+  SS. ``8_vt`` therefore starts from ``6_final``, and ``7_eco`` is no
+  longer on the path to sign-off (05ff670).
+
+Sign-off of that database (``signoff run signoff/prs_r12.toml -D
+build=build/prs_r12pre -D final=8_vt``, a copy of the development folder,
+without ``--record``) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+                      fail slew/func/FF: 8 pins over; worst _78857_/A 0.3254 ns (at most 0.32)
+   PASS  slack        54 of 54 items passed
+   PASS  power        4 of 4 items passed
+   PASS  goals        8 of 8 items passed
+   FAIL  record       16 of 17 items passed
+                      fail setup_slack_ns: 0.016262, recorded as -0.050957 (within 0.0213)
+   figures: ... cell_area_um2=9448.5 wire_length_um=6.6371e+05 power_mw=52.295
+            setup_slack_ns=0.016262 hold_slack_ns=0.00804
+   SIGNOFF FAIL prs_r12 (not signed off): 28 passed; failed: electrical, record
+
+The record item compares against the first release run's recorded figures,
+which a run with ``--record`` replaces. The power split was clock 2.55,
+sequential 4.24, combinational 8.39, macros 37.11 mW and leakage 1.97 mW.
+The own checks on that database: scan shift through all 28 chains,
+reset X, size with SLVT share and macro hold at FF (worst 37.2 ps) pass;
+the views check was read against the copied first run's views, which
+still carry the unread ``scan_in`` ports, and does not count.
+
+Every remaining slew pin is on nets of 67 to 105 loads that placement
+buffers drive, which global route put under 240 ps and extraction at 288
+to 332 ps. Repair at global route therefore splits nets over 64 loads
+(``route_max_fanout``, 05ff670).
+
 Before and after
 ----------------
 
