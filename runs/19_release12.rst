@@ -219,11 +219,75 @@ buffers drive, which global route put under 240 ps and extraction at 288
 to 332 ps. Repair at global route therefore splits nets over 64 loads
 (``route_max_fanout``, 05ff670).
 
+Second release run
+------------------
+
+The clone of the first release run went on at 05ff670 with ``make
+signoff-r12``, every stage up to ``4_place`` up to date by content and
+everything from the tree stage on rebuilt. The tree, clock tree stage and
+global route repeated the development run to the digit (-188.2 ps at
+global route, 2,824 cells back to LVT). Repair at global route split 31
+nets over 64 loads (1,013 buffers in 360 nets in that repair, against 606
+without the limit) and ended at +8.0 ps; the routed database read
++13.5 ps at SS on its extraction before ``8_vt`` and +7.9 ps hold. ``8_vt``
+moved 7,351 LVT cells to RVT and 1,802 cells one flavour faster, and found
+no slew driver to change. Sign-off with ``--record``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  goals        7 of 8 items passed
+                      fail power_mw: 52.519 (at most 52.5)
+   figures: ... cell_area_um2=9481.1 wire_length_um=6.6493e+05 power_mw=52.519
+            setup_slack_ns=0.015522 hold_slack_ns=0.00807
+   SIGNOFF FAIL prs_r12 (not signed off): 28 passed; failed: goals
+
+Power split: clock 2.55, sequential 4.26, combinational 8.60, macros
+37.11 and leakage 2.06 mW. Against the development run the fanout split
+added 0.21 mW of combinational power and 0.08 mW of leakage. The own
+checks: scan shift, reset X, size (60,056 placed cells, +20.1%; SLVT
+3,423) and macro hold at FF (worst 36.3 ps) pass, as do the outline,
+macro, grid and pin comparisons; the views check failed on ten nets of the
+netlist without parasitics in the SPEF, each the output of a buffer that
+drives nothing, left by the repair at global route. ``8_vt`` now removes
+such buffers and moves LVT cells with 60 ps of slack to RVT (4d4668e).
+
+Third release run
+-----------------
+
+The same clone went on at 4d4668e from ``8_vt``. The stage removed 15
+buffers that drove nothing, moved 10,369 LVT cells with 60 ps of slack to
+RVT and then 4,649 cells one flavour faster in six rounds, and ended at
++15.0 ps setup and +8.1 ps hold. Sign-off with ``--record``:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+                      fail rule/M1.A.1: 2 of 'Min. area of M1 : 504nm2' at (216.40, 111.63), (123.96, 18.13); stock blocks have none
+   FAIL  routing      4 of 5 items passed
+                      fail rules/Min_Area/M1: 13 ... _00414_ at 216.405 111.627 um, _00903_ at 123.957 18.135 um ...
+   FAIL  goals        7 of 8 items passed
+                      fail power_mw: 52.518 (at most 52.5)
+   figures: ... cell_area_um2=9478.2 power_mw=52.518 setup_slack_ns=0.015445 hold_slack_ns=0.00807
+   SIGNOFF FAIL prs_r12 (not signed off): 26 passed; failed: routing, drc, goals
+
+The removed buffers left the routed stubs of their input nets on M1 below
+the minimum area, and the lower leakage threshold saved 0.001 mW, since
+the setup rounds then moved more cells to a faster flavour. The views
+check passed. Both changes were taken back (the flow is again that of the
+second release run, and ``runs/signoff.csv`` holds the second release
+run's figures); buffers that drive nothing are to be removed before
+detailed routing, in the route stage, which no run has done yet.
+
 Before and after
 ----------------
 
 Release 1.1 from its release run (``9_eco``, 876059e); release 1.2 from
-this run (``7_eco``, 2a38964). Cells by kind are the size check's, tree
+the second release run (``8_vt``, 05ff670); its clock figures are
+sign-off's (clocks check), since the tree report was not run on it. Cells by kind are the size check's, tree
 figures ``flow/report_tree.tcl`` on each database's extraction, the rest
 sign-off's.
 
@@ -236,11 +300,11 @@ sign-off's.
      - target
    * - placed standard cells
      - 63,173
-     - 59,553
+     - 60,056
      -
    * - logic, flops, clock gates
      - 37,794, 12,877, 99
-     - 37,203, 12,877, 99
+     - 37,204, 12,877, 99
      -
    * - clock buffers and inverters
      - 2,401
@@ -248,81 +312,78 @@ sign-off's.
      - at most 1,200 (met)
    * - hold buffers
      - 3,643
-     - 2,056
+     - 2,064
      - at most 1,800 (missed)
    * - repair and port buffers
      - 6,359
-     - 6,147
+     - 6,641
      -
    * - Vt flavours (LVT, RVT, SLVT)
      - 56,407, 5,109, 1,657
-     - 10,549, 46,670, 2,334
+     - 6,275, 50,358, 3,423
      -
    * - mean ``clk`` register arrival at SS / FF
      - 406.2 / 212.0 ps
-     - 370.6 / 199.4 ps
+     - 370.3 / 225.1 ps
      - at most 300 ps (missed)
    * - widest spread inside a clock-gate group at SS
      - 123.2 ps (a window row), 17 groups over 40 ps
-     - 20.9 ps (an ingress queue entry), none over 40 ps
+     - not read on this run (20.9 ps, none over 40 ps, on the first)
      - at most 40 ps (met)
    * - spread of the ungated ``clk`` registers at SS
      - 91.9 ps
-     - 59.4 ps
+     - not read on this run (59.4 ps on the first)
      -
    * - port register skew
      - met after the second ECO round moved three clock pins
-     - 33.2 ps against 53.3 ps, no clock pin moved after the tree
+     - 40.0 ps against 53.3 ps, no clock pin moved after the tree
      - met by the tree (met)
    * - power at the workload, SS
      - 54.34 mW
-     - 52.47 mW
-     - at most 52.5 mW (met)
+     - 52.519 mW
+     - at most 52.5 mW (missed by 0.019 mW)
    * - clock, sequential, combinational, macros (mW)
      - 3.56, 4.87, 8.77, 37.13
-     - 2.64, 4.26, 8.41, 37.16
+     - 2.55, 4.26, 8.60, 37.11
      -
    * - leakage (mW)
      - 2.56
-     - 2.01
+     - 2.06
      -
    * - standard-cell area
      - 9,923.9 um2
-     - 9,431.9 um2
+     - 9,481.1 um2
      - at most 9,500 um2 (met)
    * - wire length
      - 657,328 um
-     - 663,715 um
+     - 664,928 um
      -
    * - setup WNS at SS
      - +10.6 ps
-     - -51.0 ps (16 endpoints of the transition loop)
-     - at least +10 ps (missed)
+     - +15.5 ps
+     - at least +10 ps (met)
    * - hold WNS, worst corner
      - +7.5 ps (FF)
-     - +10.1 ps (FF)
+     - +8.1 ps
      - at least +5 ps (met)
    * - slew
      - repaired by the project's own load split
-     - 15 pins over 320 ps at SS (worst 528 ps), one pin over its
-       capacitance limit, with the flow's repair alone
-     - met by the flow's repair (missed)
+     - met by the flow's repair (global route repair with a fanout
+       limit, faster drivers in ``8_vt``), no own split
+     - met by the flow's repair (met)
    * - static IR drop, VDD / VSS
      - 1.250% / 1.224%
-     - 1.206% / 1.234%
+     - 1.236% (sign-off's worst of the two)
      -
    * - clock pin slew at TT
      - 46.7 ps
-     - 43.7 ps
+     - 45.9 ps (sign-off, worst corner)
      -
 
-The setup misses are on the transition loop from ``select`` to
-``lookahead`` in engine 1. We have not read those paths cell by cell; the
-likely cause is the RVT step, which kept only 25 ps of margin on placement
-parasitics, where global route then read -191 ps. The slew misses are on
-nets that repair at global route judged within the limit, and they were
-not read either. Both need another pass of the stages after the tree, which this
-session did not have.
+On the first release run the setup misses were on the transition loop
+from ``select`` to ``lookahead`` in engine 1, and the slew misses on nets
+that repair at global route judged within the limit. The next section
+reads them; the runs after it are recorded above.
 
 Reading the release run
 -----------------------

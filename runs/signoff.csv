@@ -31,16 +31,16 @@ prs_eco1,timed_endpoints,81984
 prs_eco1,wire_length_um,657328
 prs_r12,bench_loop_cycles,4
 prs_r12,bench_transitions_per_cycle,2
-prs_r12,cell_area_um2,9431.9
+prs_r12,cell_area_um2,9481.14
 prs_r12,core_area_um2,31638.1
 prs_r12,die_area_um2,33236.1
 prs_r12,excepted_endpoints,606
 prs_r12,exceptions,10
-prs_r12,hold_slack_ns,0.01013
+prs_r12,hold_slack_ns,0.00807
 prs_r12,max_delays_ns,1.06667
 prs_r12,period_ns,1.06667
-prs_r12,power_mw,52.474
-prs_r12,setup_slack_ns,-0.050957
+prs_r12,power_mw,52.5189
+prs_r12,setup_slack_ns,0.015522
 prs_r12,synth_cells,54278
 prs_r12,timed_endpoints,81984
-prs_r12,wire_length_um,663715
+prs_r12,wire_length_um,664928

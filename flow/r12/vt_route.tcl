@@ -15,13 +15,12 @@ budgets_follow_tree
 # here stays the routed database's and this stage times as sign-off does.
 # Setup: cells on paths under the target take the next faster flavour (RVT
 # to LVT, then LVT to SLVT), flops, clock gates and clock cells excepted.
-# Leakage: LVT cells whose outputs keep the slack below take their RVT twin
-# (100 ps left the second release run 0.019 mW over its power goal),
+# Leakage: LVT cells whose outputs keep the slack below take their RVT twin,
 # and go back if a path through them falls under the setup target. Slew:
 # drivers of nets over the limit take the next faster flavour.
 set vt_setup_target_ps 15
 set vt_setup_rounds 6
-set vt_leakage_slack_ps 60
+set vt_leakage_slack_ps 100
 set vt_hold_margin_ps 5
 
 proc vt_report {label} {
@@ -71,19 +70,6 @@ proc setup_candidates {target_ps} {
 }
 
 vt_report "start"
-
-# Buffers that drive nothing, left behind by the repair at global route:
-# their nets have no wire and so no parasitics in the hand-off SPEF.
-set dead 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr dead
-}
-puts "vt: $dead buffers that drive nothing removed"
 
 # Leakage first, so that the setup rounds see its slower cells
 set leaky {}
