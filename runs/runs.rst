@@ -233,3 +233,27 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 0 router markers; routing, lvs and drc pass
      - 9,432 cells, 59,553 placed
      - release 1.2
+   * - release 1.2 second release run: ``make signoff-r12`` in the same
+       clone, from the tree stage on
+     - 05ff670
+     - ``8_vt``; SIGNOFF FAIL prs_r12 (28 passed; failed goals: power
+       52.519 mW against 52.5); own views check fails on ten buffers that
+       drive nothing
+     - +15.5
+     - 0
+     - +8.1
+     - not reported
+     - routing, lvs and drc pass
+     - 9,481 cells, 60,056 placed
+     - release 1.2
+   * - release 1.2 third release run: the same clone from ``8_vt``
+     - 4d4668e
+     - ``8_vt``; SIGNOFF FAIL prs_r12 (26 passed; failed routing, drc on
+       M1 minimum area, goals: power 52.518 mW); taken back
+     - +15.4
+     - 0
+     - +8.1
+     - not reported
+     - 13 M1 minimum area markers from removed buffers' stubs
+     - 9,478 cells
+     - release 1.2
