@@ -672,13 +672,15 @@ more, each time on better parasitics:
   Slew is repaired once more after the timing repair, since the timing
   repair's cells and their legalisation reroute nets that the first slew
   repair had passed.
-- After the ECO round, a stage of flavour swaps (``8_vt``) reads the
-  routed database with its own extraction. A swap keeps the footprint,
+- On the finished database, a stage of flavour swaps (``8_vt``) reads
+  the routed database with its own extraction; release 1.0's ECO round,
+  which repairs on global route parasitics, is not on the path. A swap keeps the footprint,
   pins and wires, so that extraction stays valid and the stage times as
   sign-off does. LVT logic cells and flops whose outputs keep 100 ps of
   setup slack take their RVT twin, then cells on paths under 15 ps take
   the next faster flavour (RVT to LVT, LVT to SLVT), in rounds, flops,
-  clock gates and clock cells excepted. The stage reports hold at FF
+  clock gates and clock cells excepted, and the drivers of nets over the
+  slew limit take a faster flavour. The stage reports hold at FF
   afterwards; a faster cell only sits on a long path, where hold has
   room.
 

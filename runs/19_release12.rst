@@ -1,5 +1,5 @@
 Release 1.2: a new placement, scan order and clock tree of release 1.1's logic
-=============================================================================
+==============================================================================
 
 Release 1.1 signed off with a clock tree and hold repair that cost about
 12,000 of its 63,173 placed cells (clock tree record, size record). Release
