@@ -195,11 +195,13 @@ beat.
 Port budgets by mode
 --------------------
 
-Every input and output is registered next to its pin, so each port adds one
-cycle of latency and no output depends on an input in the same cycle. The
-block is timed with these delays outside it, counted from the mean clock
-arrival at its port registers, with a ``BUFx2_ASAP7_75t_R`` driving each
-input and 10 fF on each output.
+The AHB-Lite slave takes its address phase and ``hwdata`` straight into its
+state and registers, so that a read completes with one wait state. Every
+other input, and every output, is registered next to its pin, so each of
+those ports adds one cycle of latency. No output depends on an input in the
+same cycle. The block is timed with these delays outside it, counted from
+the mean clock arrival at its port registers, with a ``BUFx2_ASAP7_75t_R``
+driving each input and 10 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +294,9 @@ stream holds a credit. The credit counter is 8 after ``rst_n``, counts down
 for each beat sent and up for each cycle in which ``fld_credit[s]`` is high,
 and a credit returned with the counter at 8 is lost. The builder may return
 a credit in any cycle after it has taken the beat, and a beat and a credit in
-the same cycle leave the counter unchanged.
+the same cycle leave the counter unchanged. With each credit sampled n edges
+after the edge that took its beat, a stream sends eight beats in every
+n + 3 cycles, so it keeps one beat per cycle for n up to 5.
 
 For example, a builder that has taken three beats on stream 2 holds
 ``fld_credit[2]`` high for three cycles, in a row or apart, and so gives the

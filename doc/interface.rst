@@ -168,9 +168,11 @@ one-bit vector or at ``[W*s+W-1 : W*s]`` of a W-bit field.
      - north
      - scan chains 0 to 26 on ``clk``, 27 on ``hclk``
 
-Every input and output is registered next to its pin, so each port adds one
-cycle of latency and no output depends on an input in the same cycle. In
-functional mode ``scan_en`` and ``test_mode`` must be 0.
+The AHB-Lite slave takes its address phase and ``hwdata`` straight into its
+state and registers, so that a read completes with one wait state. Every
+other input, and every output, is registered next to its pin, so each of
+those ports adds one cycle of latency. No output depends on an input in the
+same cycle. In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
 Ingress
 -------
@@ -196,11 +198,14 @@ its ``in_start`` and ``in_seq`` are ignored.
 
 ``in_ready`` falls only for one of these reasons:
 
-* no engine has a free packet slot (each engine holds eight packets: one in
-  parse and one waiting in each of its four contexts),
-* the write queue of the engine that holds the open slice is full,
-* a memory BIST has been started (see Memory BIST),
-* the core is in reset (see Resets).
+* No engine has a free packet slot (each engine holds eight packets: one in
+  parse and one waiting in each of its four contexts). With every slot
+  taken, one more ``in_start`` beat is taken and waits in the port register,
+  with ``in_ready`` low, until a slot frees. A slot frees at its packet's
+  last transition, while that packet's beats may still wait for credit.
+* The write queue of the engine that holds the open slice is full.
+* A memory BIST has been started (see Memory BIST).
+* The core is in reset (see Resets).
 
 Which engine and context take a packet is not specified. A testbench must
 accept a packet's fields on the streams of either engine.
@@ -368,6 +373,9 @@ sends a beat only while it holds a credit. Its credit counter is 8 after
 ``rst_n`` and counts down for each beat sent and up for each cycle in which
 ``fld_credit[s]`` is high. A credit returned with the counter at 8 is lost.
 The receiver may return a credit in any cycle after it has taken the beat.
+With each credit sampled n edges after the edge that took its beat, a stream
+sends eight beats in every n + 3 cycles, so it keeps one beat per cycle for
+n up to 5.
 
 Each transition sends, on each stream of its engine, one beat if its action
 gives that extractor a field. On each stream of its engine, the beats of one
@@ -389,11 +397,14 @@ Error end
   data, and nothing after it.
 
 Throughput
-  Each engine starts one transition per cycle, so the block sustains two
-  transitions per cycle while packets are waiting and every stream has
-  credit. A context starts its next transition four cycles after the last
-  one, and a packet's first transition can start in the slot right after the
-  last transition of the packet before it in the same context.
+  Each engine can start one transition per cycle, and while every stream
+  has credit, two transitions per cycle hold at line rate from 64-byte
+  frames. Each engine's header buffer moves one row a cycle (a window slide,
+  a row that starts a packet, or a row from the ingress), so a graph that
+  slides the window in most transitions of long slices runs slower. A
+  context starts its next transition four cycles after the last one, and a
+  packet's first transition can start in the slot right after the last
+  transition of the packet before it in the same context.
 
 AHB-Lite registers
 ------------------
@@ -421,8 +432,8 @@ and otherwise waits for it as described under DATA writes below.
      - STATUS
      - R
      - 0
-     - bit 0 core ready, bit 1 BIST busy, bit 2 BIST done, bits 27:16 BIST
-       fail, one bit per macro
+     - bit 0 core ready (it stays 1 while a memory BIST runs), bit 1 BIST
+       busy, bit 2 BIST done, bits 27:16 BIST fail, one bit per macro
    * - 0x008
      - DATA_LO
      - RW
@@ -503,15 +514,17 @@ Command handshake and core reset
   acknowledged with its outcome. One that it finds high when it leaves reset
   belongs to a command that the reset cut, and is acknowledged with ERROR
   without being carried out. The bus side ends a command with ERROR as soon
-  as it sees core ready low. The request of such a command stays high until
-  the core has answered it, so a DATA write or the next CMD write that
-  follows waits until the core is out of reset and the handshake has
-  closed. A core reset therefore never lets a DATA write change the data of
-  a command that the core has yet to take, and every later command gets its
-  own response. Release 1.0 dropped the request as soon as it saw core ready
-  low. After a core reset of one or two cycles next to a CMD, the core could
-  then take the request late, with DATA_LO already rewritten, and later
-  commands' responses ran one command behind.
+  as it sees core ready low. A command that the core carried out just
+  before a core reset ends OKAY if its acknowledge reaches the bus side
+  before core ready low, and ERROR otherwise. If both arrive at the same
+  edge, the acknowledge wins. A BIST_START that ends OKAY this way has
+  started a test that the reset then stopped, so STATUS shows busy and done
+  both low. The request of a command that the bus side ends on core ready
+  low stays high until the core has answered it, so a DATA write or the
+  next CMD write that follows waits until the core is out of reset and the
+  handshake has closed. A core reset therefore never lets a DATA write
+  change the data of a command that the core has yet to take, and every
+  later command gets its own response.
 
 DATA writes
   The core copies DATA_HI and DATA_LO on the ``clk`` edge that takes a
@@ -523,10 +536,8 @@ DATA writes
   cycles after the core's acknowledge, so a DATA write that directly follows
   a command's OKAY or ERROR from the core takes three wait states at the
   specification's clocks (up to five as the synchronizers resolve). After a
-  command refused on the bus side, which raises no request, it takes one. Reads never wait for the handshake. Release 1.0
-  completed every DATA write with one wait state, and relied on the core
-  copying the data within 5.3 ns, which held only while the ``clk`` period
-  stayed below about 1.2 ns.
+  command refused on the bus side, which raises no request, it takes one.
+  Reads never wait for the handshake.
 
   .. list-table::
      :header-rows: 1
@@ -572,12 +583,17 @@ DATA writes
 
 Status
   STATUS follows the core through synchronizers and can lag it by a few
-  cycles of ``hclk``. BIST done reads 0 from the OKAY of a BIST_START until
-  the test ends. The fail bits are captured when done rises and read 0 while
-  done is 0. A read of CMD returns the last word written to it by a legal
-  transfer, including one that ended in ERROR. Fail bit order:
-  16 to 19 engine 0 banks 0 to 3, 20 to 23 engine 1 banks 0 to 3, 24 and 25
-  the header buffers of engines 0 and 1, 26 and 27 their action tables.
+  cycles of ``hclk``. Until ``rst_n`` has acted with ``clk`` running, STATUS
+  follows the core's unreset flops and is undefined. BIST done reads 0 from
+  the OKAY of a BIST_START until the test ends. STATUS keeps showing busy
+  (bit 1) until it shows done (bit 2), so a test that ends normally goes
+  from busy to done without any read showing both low. Only a core reset,
+  which stops a running test with done low, leaves both low. The fail bits
+  are captured when done rises and read 0 while done is 0. A read of CMD
+  returns the last word written to it by a legal transfer, including one
+  that ended in ERROR. Fail bit order: 16 to 19 engine 0 banks 0 to 3, 20 to
+  23 engine 1 banks 0 to 3, 24 and 25 the header buffers of engines 0 and 1,
+  26 and 27 their action tables.
 
 Where requests meet
 -------------------

@@ -46,11 +46,9 @@ removed. Status bits cross back through synchronizers, and the twelve BIST
 fail bits are captured in ``hclk`` only when the synchronized done bit rises.
 
 The command request is not reset by ``hresetn``, so a command whose request
-has risen completes once even if the fabric resets under it. After such a
-reset a DATA_LO or DATA_HI write could change the held data while that
-command is still crossing. It cannot land earlier than 6 ns after the request
-rose, and the ``clk`` side has copied the data by 5.3 ns at the latest, so
-this case rests on timing and not on the structure of the crossing.
+has risen completes once even if the fabric resets under it. A DATA_LO or
+DATA_HI write waits while the command handshake is open, so the held data
+cannot change under a command at any clock ratio.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +77,11 @@ this case rests on timing and not on the structure of the crossing.
 Port budgets
 ------------
 
-Every port is registered next to its pin, so the budget inside the block is
-what the period leaves after the outside delay and the setup uncertainty.
+The AHB-Lite slave takes its address phase and ``hwdata`` straight into its
+state and registers, so that a read completes with one wait state. Every
+other input, and every output, is registered next to its pin. No output
+depends on an input in the same cycle. The budget inside the block is what
+the period leaves after the outside delay and the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +97,8 @@ what the period leaves after the outside delay and the setup uncertainty.
    * - AHB-Lite in and out
      - 1.000 ns
      - 0.960 ns
-     - as above, on ``hclk``
+     - pin buffer, wire, the slave's decode into its state and registers or
+       clock-to-output, on ``hclk``
    * - field stream out, credit in
      - 0.690 ns
      - 0.347 ns
@@ -262,8 +264,17 @@ Header buffer traffic at line rate
   low, and ``in_ready`` only has to know that the port register empties in
   the next cycle. Slices alternate between the engines, and a new slice goes
   to the other engine when the alternating choice has three or more rows
-  queued and the other has fewer. With both, the lag behind line rate stays
-  within six cycles at every frame length from 64 to 128 bytes.
+  queued and the other has fewer. The lag of a beat is the number of cycles
+  after its line-rate slot at which it is taken, with each frame's beats
+  offered one a cycle from the frame's start at 200 Gb/s with 20 bytes of
+  preamble and gap. With the skid and the steering, the lag stays within six
+  cycles at every frame length from 64 to 128 bytes. How close it comes
+  depends on the graph. The testbench's line-rate run sends frames of
+  Ethernet, two VLAN tags, IPv4, UDP and VXLAN of 64, 65, 66 and 67 bytes
+  through its standard parse graph (the Ethernet, VLAN, IPv4, IPv6, TCP,
+  UDP and VXLAN rules), whose six transitions slide the window once, in the
+  fourth, and lags at most 3 cycles. Other graphs can lag more, within the
+  six cycles.
 
 Stage budgets at SS
   The period less the 30 ps setup uncertainty leaves 1,037 ps. A way bank or
