@@ -53,6 +53,7 @@ endef
 .PHONY: all synth core-size floorplan pdn place-global place cts route finish extract eco signoff views \
         signoff-11 signoff-r12 views-11 views-r12 views-stages r12-vt r12-stages-vt \
         eco1 eco1-src eco1-copy eco1-stages eco1-test-release eco1-handshake \
+        eco2 eco2-src eco2-copy eco2-stages eco2-test-release eco2-handshake views-13 signoff-13 \
         early-ir ci-flow ci-checks check-floorplan check-floorplan-bad clean-stamps
 
 all: place
@@ -150,6 +151,50 @@ eco1-stages:
 	$(call stage,9_gds,$(BUILD)/9_eco.gds,$(BUILD)/9_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/9_eco.def,$(BUILD)/9_eco.gds))
 	$(call stage,9_image,$(BUILD)/final_eco1.png,$(BUILD)/9_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/9_eco.def $(BUILD)/final_eco1.png $(IMAGE_LEFS))
 
+# Release 1.3: a second functional ECO, on release 1.1's database. Its
+# patch applies on top of release 1.1's, in a copy of its own, and the
+# copy's netlist is compared with release 1.1's. The stages run in a make of
+# their own, with BUILD set to the ECO's folder and RELEASED to release
+# 1.1's.
+ECO2        ?= build/$(DESIGN)_eco2
+ECO2_PATCH  := eco/prs_eco2.patch
+ECO_STAGE_TCL = flow/eco_patch.tcl flow/eco_registers.tcl flow/eco_finish.tcl
+
+eco2-src:
+	@$(MAKE) --no-print-directory eco2-copy BUILD=$(ECO2)
+
+eco2: eco1 eco2-src
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO2) DESIGN_JSON=$(ECO2)/src/design.json
+	@$(MAKE) --no-print-directory eco2-stages BUILD=$(ECO2) RELEASED=$(ECO1)
+
+# The second patch's testbench on release 1.1's RTL: the three runs that
+# gained its checks must fail there, and nothing else, and so must the
+# crossing stress bench, whose STATUS reads now check busy until done.
+eco2-test-release: eco1-src eco2-src
+	$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) \
+	  --out $(ECO2)/src_release_rtl --rtl-from $(ECO1)/src
+	-signoff run signoff/prs_eco2.toml -D source=$(ECO2)/src_release_rtl --only design,bench \
+	  --out build/signoff/$(DESIGN)_eco2_release_rtl
+	$(PYTHON) scripts/eco_test_release.py --report build/signoff/$(DESIGN)_eco2_release_rtl/report.json \
+	  --fails run/test=misc run/test=bist run/test=bist_traffic
+	$(PYTHON) scripts/check_handshake.py --rtl $(ECO1)/src/rtl --bench $(ECO2)/src/tests/handshake \
+	  --work $(ECO2)/handshake_release_rtl --seeds 5 --expect fail
+
+eco2-handshake: eco2-src
+	$(PYTHON) scripts/check_handshake.py --rtl $(ECO2)/src/rtl --bench $(ECO2)/src/tests/handshake \
+	  --work $(ECO2)/handshake --seeds $(HANDSHAKE_SEEDS)
+
+eco2-copy:
+	$(call stage,eco2_src,$(BUILD)/src/design.json,$(ECO1_COPIED) $(ECO1_PATCH) $(ECO2_PATCH) scripts/eco_copy.py,$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --out $(BUILD)/src)
+
+eco2-stages:
+	$(call stage,eco2_patch,$(BUILD)/eco2_patch.tcl,$(RELEASED)/1_synth.v $(BUILD)/1_synth.v $(RELEASED)/9_eco.odb flow/list_instances.tcl scripts/eco_cones.py,INSTANCES_DB=$(RELEASED)/9_eco.odb INSTANCES_TXT=$(BUILD)/instances.txt $(RUN_TCL) flow/list_instances.tcl && $(PYTHON) scripts/eco_cones.py --old $(RELEASED)/1_synth.v --new $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY) --instances $(BUILD)/instances.txt --patch $(BUILD)/eco2_patch.tcl)
+	$(call stage,10_eco,$(BUILD)/10_eco.odb $(BUILD)/10_eco.def $(BUILD)/10_eco.v $(BUILD)/eco2_scan.txt,$(RELEASED)/9_eco.odb $(RELEASED)/9_eco.spef $(BUILD)/eco2_patch.tcl $(ECO_STAGE_TCL) flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),ECO_NAME=eco2 ECO_OUT=10_eco ECO_START=$(RELEASED)/9_eco.odb ECO_SPEF=$(RELEASED)/9_eco.spef ECO_PATCH=$(BUILD)/eco2_patch.tcl $(RUN_TCL) flow/eco_patch.tcl)
+	$(call stage,eco2_chains,$(BUILD)/scan_chains.json,$(RELEASED)/scan_chains.json $(BUILD)/eco2_patch.tcl $(BUILD)/eco2_scan.txt scripts/eco_chains.py,$(PYTHON) scripts/eco_chains.py --chains $(RELEASED)/scan_chains.json --patch $(BUILD)/eco2_patch.tcl --inserted $(BUILD)/eco2_scan.txt --out $(BUILD)/scan_chains.json)
+	$(call stage,10_spef,$(BUILD)/10_eco.spef,$(BUILD)/10_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=10_eco $(RUN_TCL) flow/extract.tcl)
+	$(call stage,10_gds,$(BUILD)/10_eco.gds,$(BUILD)/10_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/10_eco.def,$(BUILD)/10_eco.gds))
+	$(call stage,10_image,$(BUILD)/final_eco2.png,$(BUILD)/10_eco.def scripts/route_image.py,$(KLAYOUT_PYTHON) scripts/route_image.py $(BUILD)/10_eco.def $(BUILD)/final_eco2.png $(IMAGE_LEFS))
+
 # Release 1.2's folder and final stage, which the views and sign-off below
 # need before the release's own stages further down
 R12          ?= build/$(DESIGN)_r12
@@ -160,9 +205,9 @@ R12_FINAL_TARGET = $(if $(filter 6_final,$(R12_FINAL)),r12-finish,$(if $(filter 
 # its own: the abstract and netlists, Liberty for one corner a session, and
 # each mode's SDC as written out on this database. The SPEF serves every
 # corner, because the kit has one extraction rule set. make views builds
-# them for the hand-off database (release 1.1's 9_eco, or with views-r12
-# release 1.2's), in a make of its own with BUILD set to that release's
-# folder.
+# them for the hand-off database (release 1.3's 10_eco; views-11 and
+# views-r12 for releases 1.1 and 1.2), in a make of its own with BUILD set
+# to that release's folder.
 VIEW_BUILD  ?= $(ECO1)
 VIEW_STAGE  ?= 9_eco
 VIEW_CHAINS ?= $(ECO1)/scan_chains.json
@@ -175,10 +220,14 @@ MODE_SDC := $(SDC) constraints/prs_func.sdc constraints/prs_shift.sdc constraint
 view_lib = $(call stage,views_lib_$(1),$(VIEWS)/prs_$(1).lib,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),$(VIEW_ENV) VIEW_STEP=liberty VIEW_CORNER=$(1) $(RUN_TCL) flow/views.tcl)
 view_sdc = $(call stage,views_sdc_$(1),$(VIEWS)/prs_$(1).sdc,$(FINAL).odb $(FINAL).spef flow/views.tcl $(MODE_SDC) $(SETTINGS),$(VIEW_ENV) VIEW_STEP=sdc VIEW_MODE=$(1) $(RUN_TCL) flow/views.tcl)
 
-views: views-11
+views: views-13
 
 views-11: eco1
 	@$(MAKE) --no-print-directory views-stages BUILD=$(ECO1)
+
+views-13: eco2
+	@$(MAKE) --no-print-directory views-stages BUILD=$(ECO2) VIEW_BUILD=$(ECO2) VIEW_STAGE=10_eco \
+	  VIEW_CHAINS=$(ECO2)/scan_chains.json
 
 views-r12: $(R12_FINAL_TARGET)
 	@$(MAKE) --no-print-directory views-stages BUILD=$(R12) VIEW_BUILD=$(R12) VIEW_STAGE=$(R12_FINAL) \
@@ -341,7 +390,12 @@ ECO1_CHECKS = FINAL_DB=$(ECO1)/9_eco SCAN_CHAINS=$(ECO1)/scan_chains.json \
               SIZE_FLOORPLAN_DB=$(RELEASED)/2_floorplan.odb RESET_X_DESIGN=$(ECO1)/src/design.json \
               CHECKS=build/checks_eco1 VIEWS=$(ECO1)/views
 
-signoff: signoff-11
+# Every release that is built from the last one: 1.0 and 1.1, then 1.3
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-11 || status=1; \
+	$(MAKE) --no-print-directory signoff-13 || status=1; \
+	exit $$status
 
 signoff-11: eco1 views-11 eco1-handshake
 	@mkdir -p $(LOGS); status=0; \
@@ -353,6 +407,21 @@ signoff-11: eco1 views-11 eco1-handshake
 	wait $$checks_eco1 || { status=1; echo "own checks of the ECO: FAILED"; }; \
 	echo "own checks of release 1.0, from $(LOGS)/checks_final.log:"; cat $(LOGS)/checks_final.log; \
 	echo "own checks of the ECO, from $(LOGS)/checks_eco1.log:"; cat $(LOGS)/checks_eco1.log; \
+	exit $$status
+
+# Release 1.3: the second ECO's sign-off, with its own checks beside it
+SIGNOFF_ECO2_OUT  ?= build/signoff/$(DESIGN)_eco2
+SIGNOFF_ECO2_ARGS ?= $(SIGNOFF_ARGS)
+ECO2_CHECKS = FINAL_DB=$(ECO2)/10_eco SCAN_CHAINS=$(ECO2)/scan_chains.json \
+              SIZE_FLOORPLAN_DB=$(RELEASED)/2_floorplan.odb RESET_X_DESIGN=$(ECO2)/src/design.json \
+              CHECKS=build/checks_eco2 VIEWS=$(ECO2)/views
+
+signoff-13: eco2 views-13 eco2-handshake
+	@mkdir -p $(LOGS); status=0; \
+	$(MAKE) -k checks SCAN_STAGE=final $(ECO2_CHECKS) > $(LOGS)/checks_eco2.log 2>&1 & checks=$$!; \
+	signoff run signoff/prs_eco2.toml --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_ECO2_ARGS) || status=1; \
+	wait $$checks || { status=1; echo "own checks of release 1.3: FAILED"; }; \
+	echo "own checks of release 1.3, from $(LOGS)/checks_eco2.log:"; cat $(LOGS)/checks_eco2.log; \
 	exit $$status
 
 # Release 1.2: its database from a clean checkout, its views, its sign-off

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Copy the released RTL, testbench, model and tests, and apply an ECO patch to the copy.
+"""Copy the released RTL, testbench, model and tests, and apply ECO patches to the copy.
 
-The copy's design.json names the copied files from the project's root, as
-sign-off reads them, and the testbench reads the copied cases through the
-define PRS_CASES.
+Patches apply in the order given, each on top of the one before, and may
+change design.json (its bench runs, say). The copy's design.json names the
+copied files from the project's root, as sign-off reads them, and the
+testbench reads the copied cases through the define PRS_CASES.
 """
 import argparse
 import json
@@ -16,10 +17,12 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--patch", required=True, help="patch for patch -p1, from the project's root")
+    parser.add_argument("--patch", required=True, action="append",
+                        help="patch for patch -p1, from the project's root; repeat for later patches")
     parser.add_argument("--out", required=True, help="folder of the copy, emptied first")
     parser.add_argument("--release-rtl", action="store_true",
                         help="name the released RTL in the copy's design.json, to run the patched testbench on it")
+    parser.add_argument("--rtl-from", help="name the RTL of this earlier copy in the copy's design.json instead")
     arguments = parser.parse_args()
 
     design = json.loads(Path(arguments.design).read_text())
@@ -39,18 +42,32 @@ def main():
         if not (out / name).exists():
             shutil.copytree(name, out / name)
 
-    result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(out), "-i",
-                             str(Path(arguments.patch).resolve())], capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0:
-        print(result.stderr, end="")
-        sys.exit(f"eco_copy: {arguments.patch} does not apply")
-    rejects = list(out.rglob("*.rej"))
-    if rejects:
-        sys.exit(f"eco_copy: rejected hunks in {rejects[0]}")
+    shutil.copy2(arguments.design, out / "design.json")
+
+    for patch in arguments.patch:
+        result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(out), "-i",
+                                 str(Path(patch).resolve())], capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="")
+            sys.exit(f"eco_copy: {patch} does not apply")
+        rejects = list(out.rglob("*.rej"))
+        if rejects:
+            sys.exit(f"eco_copy: rejected hunks of {patch} in {rejects[0]}")
+
+    design = json.loads((out / "design.json").read_text())
+    bench = design["bench"]
+    files = design["files"] + bench["files"]
+    folders = bench["data"]
+    missing = [name for name in files if not (out / name).exists()]
+    if missing:
+        sys.exit(f"eco_copy: the patched design.json names files that the copy lacks: {missing[:3]}")
 
     prefix = out.as_posix().rstrip("/") + "/"
-    if not arguments.release_rtl:
+    if arguments.rtl_from:
+        earlier = Path(arguments.rtl_from).as_posix().rstrip("/") + "/"
+        design["files"] = [earlier + name for name in design["files"]]
+    elif not arguments.release_rtl:
         design["files"] = [prefix + name for name in design["files"]]
     bench["files"] = [prefix + name for name in bench["files"]]
     bench["data"] = [prefix + name for name in folders]
@@ -58,7 +75,7 @@ def main():
     defines["PRS_CASES"] = f'"{prefix}tests/cases/"'
     bench["defines"] = defines
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"eco_copy: {len(files)} files and {len(folders)} case folders in {out}, patch applied")
+    print(f"eco_copy: {len(files)} files and {len(folders)} case folders in {out}, {len(arguments.patch)} patches applied")
 
 
 if __name__ == "__main__":

@@ -28,7 +28,7 @@ def main():
     others = sorted(set(failed) - set(arguments.fails))
     if others:
         sys.exit(f"FAIL others: {', '.join(others)} fail as well")
-    print("eco1-test-release: PASS")
+    print("test-release: PASS")
 
 
 if __name__ == "__main__":
