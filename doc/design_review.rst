@@ -12,7 +12,9 @@ review of its own (E6 to E12), with a random simulation of the two modules
 that became the command crossing stress bench (``make eco1-handshake``).
 The implementation plan of release 1.2 was reviewed the same way against
 release 1.1's clock tree, size and ECO records and the kit's Liberty
-views (P1 to P11).
+views (P1 to P11). G1 to G3 are faults of release 1.1 against the
+interface specification that its testbench did not check, mended by
+release 1.3, a second functional ECO.
 Each row gives the failing case, its severity, the fix now in the design,
 and the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -334,6 +336,38 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
      - None. The command has no effect, as the specification allows for a
        core that is not ready.
      - none
+   * - G1
+     - With every slot full, an ``in_start`` beat waits in the port register
+       with ``in_ready`` low. A START_WRITE that ends OKAY in that wait
+       changes the START that the beat's packet is parsed from, because
+       START was read when the beat left for a slot, not when it was taken.
+     - serious
+     - START goes into the port register with its beat (14 flops on the
+       port register's clock gate), and the slice is parsed from that copy.
+     - ``misc`` (fails on release 1.1's RTL, ``make eco2-test-release``)
+   * - G2
+     - With every slot full and the next slice's ``in_start`` beat waiting
+       in the port register, a BIST_START held that beat through the test
+       as if it had come after the drain began. Its packet was parsed after
+       the test with the emptied tables and lost its fields.
+     - serious
+     - The ingress holds only a start beat taken once the drain has begun.
+       While a start beat taken before waits for a slot, the drain does not
+       take effect at the port register, so its slice is taken to its
+       ``in_end`` beat and parsed before the test.
+     - ``bist`` (fails on release 1.1's RTL)
+   * - G3
+     - At the end of a memory BIST, one STATUS read showed busy and done both
+       low, because ``done_bit`` follows the synchronized done a cycle later
+       while busy was shown straight from its synchronizer. Skew between the
+       two synchronizer bits can widen the window.
+     - minor
+     - busy is shown one ``hclk`` cycle longer than its synchronizer gives
+       it, and while the synchronized done is high without ``done_bit``.
+       busy is masked once done shows.
+     - ``bist_traffic`` (ten tests with the read phase stepped), the
+       crossing stress bench with its synchronizer skew model; both fail
+       on release 1.1's RTL
    * - P1
      - The second global placement pass was incremental, and the placer
        skipped it because every cell was already placed (GPL-0156). The row
