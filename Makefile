@@ -110,6 +110,7 @@ eco: extract
 # set to the ECO's folder and RELEASED to the release's.
 ECO1       ?= build/$(DESIGN)_eco1
 ECO1_PATCH := eco/prs_eco1.patch
+ECO_STAGE_TCL = flow/eco_patch.tcl flow/eco_registers.tcl flow/eco_scan.tcl flow/eco_finish.tcl
 RELEASED   ?= build/$(DESIGN)
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
               $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib)
@@ -145,7 +146,7 @@ eco1-copy:
 
 eco1-stages:
 	$(call stage,eco1_patch,$(BUILD)/eco1_patch.tcl,$(RELEASED)/1_synth.v $(BUILD)/1_synth.v $(RELEASED)/8_eco.odb flow/list_instances.tcl scripts/eco_cones.py,INSTANCES_DB=$(RELEASED)/8_eco.odb INSTANCES_TXT=$(BUILD)/instances.txt $(RUN_TCL) flow/list_instances.tcl && $(PYTHON) scripts/eco_cones.py --old $(RELEASED)/1_synth.v --new $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY) --instances $(BUILD)/instances.txt --patch $(BUILD)/eco1_patch.tcl)
-	$(call stage,9_eco,$(BUILD)/9_eco.odb $(BUILD)/9_eco.def $(BUILD)/9_eco.v,$(RELEASED)/8_eco.odb $(RELEASED)/8_eco.spef $(BUILD)/eco1_patch.tcl flow/eco_patch.tcl flow/eco_finish.tcl flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),ECO_START=$(RELEASED)/8_eco.odb ECO_SPEF=$(RELEASED)/8_eco.spef ECO_PATCH=$(BUILD)/eco1_patch.tcl $(RUN_TCL) flow/eco_patch.tcl)
+	$(call stage,9_eco,$(BUILD)/9_eco.odb $(BUILD)/9_eco.def $(BUILD)/9_eco.v,$(RELEASED)/8_eco.odb $(RELEASED)/8_eco.spef $(BUILD)/eco1_patch.tcl $(ECO_STAGE_TCL) flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),ECO_START=$(RELEASED)/8_eco.odb ECO_SPEF=$(RELEASED)/8_eco.spef ECO_PATCH=$(BUILD)/eco1_patch.tcl $(RUN_TCL) flow/eco_patch.tcl)
 	$(call stage,eco1_chains,$(BUILD)/scan_chains.json,$(RELEASED)/scan_chains.json $(BUILD)/eco1_patch.tcl scripts/eco_chains.py,$(PYTHON) scripts/eco_chains.py --chains $(RELEASED)/scan_chains.json --patch $(BUILD)/eco1_patch.tcl --out $(BUILD)/scan_chains.json)
 	$(call stage,9_spef,$(BUILD)/9_eco.spef,$(BUILD)/9_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=9_eco $(RUN_TCL) flow/extract.tcl)
 	$(call stage,9_gds,$(BUILD)/9_eco.gds,$(BUILD)/9_eco.def $(KIT_LYT) $(KIT_GDS),$(call stream,$(BUILD)/9_eco.def,$(BUILD)/9_eco.gds))
@@ -153,12 +154,12 @@ eco1-stages:
 
 # Release 1.3: a second functional ECO, on release 1.1's database. Its
 # patch applies on top of release 1.1's, in a copy of its own, and the
-# copy's netlist is compared with release 1.1's. The stages run in a make of
+# copy's netlist is compared with the netlist of release 1.1's database,
+# which holds the first ECO's gates. The stages run in a make of
 # their own, with BUILD set to the ECO's folder and RELEASED to release
 # 1.1's.
 ECO2        ?= build/$(DESIGN)_eco2
 ECO2_PATCH  := eco/prs_eco2.patch
-ECO_STAGE_TCL = flow/eco_patch.tcl flow/eco_registers.tcl flow/eco_finish.tcl
 
 eco2-src:
 	@$(MAKE) --no-print-directory eco2-copy BUILD=$(ECO2)
@@ -188,7 +189,7 @@ eco2-copy:
 	$(call stage,eco2_src,$(BUILD)/src/design.json,$(ECO1_COPIED) $(ECO1_PATCH) $(ECO2_PATCH) scripts/eco_copy.py,$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --out $(BUILD)/src)
 
 eco2-stages:
-	$(call stage,eco2_patch,$(BUILD)/eco2_patch.tcl,$(RELEASED)/1_synth.v $(BUILD)/1_synth.v $(RELEASED)/9_eco.odb flow/list_instances.tcl scripts/eco_cones.py,INSTANCES_DB=$(RELEASED)/9_eco.odb INSTANCES_TXT=$(BUILD)/instances.txt $(RUN_TCL) flow/list_instances.tcl && $(PYTHON) scripts/eco_cones.py --old $(RELEASED)/1_synth.v --new $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY) --instances $(BUILD)/instances.txt --patch $(BUILD)/eco2_patch.tcl)
+	$(call stage,eco2_patch,$(BUILD)/eco2_patch.tcl,$(RELEASED)/9_eco.v $(BUILD)/1_synth.v $(RELEASED)/9_eco.odb flow/list_instances.tcl scripts/eco_cones.py,INSTANCES_DB=$(RELEASED)/9_eco.odb INSTANCES_TXT=$(BUILD)/instances.txt $(RUN_TCL) flow/list_instances.tcl && $(PYTHON) scripts/eco_cones.py --old $(RELEASED)/9_eco.v --new $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY) --instances $(BUILD)/instances.txt --patch $(BUILD)/eco2_patch.tcl)
 	$(call stage,10_eco,$(BUILD)/10_eco.odb $(BUILD)/10_eco.def $(BUILD)/10_eco.v $(BUILD)/eco2_scan.txt,$(RELEASED)/9_eco.odb $(RELEASED)/9_eco.spef $(BUILD)/eco2_patch.tcl $(ECO_STAGE_TCL) flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),ECO_NAME=eco2 ECO_OUT=10_eco ECO_START=$(RELEASED)/9_eco.odb ECO_SPEF=$(RELEASED)/9_eco.spef ECO_PATCH=$(BUILD)/eco2_patch.tcl $(RUN_TCL) flow/eco_patch.tcl)
 	$(call stage,eco2_chains,$(BUILD)/scan_chains.json,$(RELEASED)/scan_chains.json $(BUILD)/eco2_patch.tcl $(BUILD)/eco2_scan.txt scripts/eco_chains.py,$(PYTHON) scripts/eco_chains.py --chains $(RELEASED)/scan_chains.json --patch $(BUILD)/eco2_patch.tcl --inserted $(BUILD)/eco2_scan.txt --out $(BUILD)/scan_chains.json)
 	$(call stage,10_spef,$(BUILD)/10_eco.spef,$(BUILD)/10_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=10_eco $(RUN_TCL) flow/extract.tcl)

@@ -3,12 +3,16 @@
 # and the gates of its new cone. We build those gates, hang the endpoints
 # on them, remove the gates that then drive nothing, place the new cells
 # in the gaps with every start cell locked, and route the nets that were
-# touched.
+# touched. Registers that the patch adds are built by flow/eco_registers.tcl
+# and get their clock and scan chain place in flow/eco_scan.tcl.
 source flow/setup.tcl
 source flow/prs/clocks.tcl
 source flow/prs/routing.tcl
 set ::clock_tree_built 1
 set eco_name eco1
+if {[info exists ::env(ECO_NAME)]} {
+  set eco_name $::env(ECO_NAME)
+}
 set start_odb $::env(ECO_START)
 set start_spef $::env(ECO_SPEF)
 read_design $start_odb
@@ -20,6 +24,8 @@ foreach corner {ss ff} {
   read_spef -corner $corner $start_spef
 }
 budgets_follow_tree
+set eco_registers {}
+set eco_insertions {}
 source $::env(ECO_PATCH)
 
 set block [ord::get_db_block]
@@ -37,7 +43,7 @@ proc db_inst {name} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   }
   if {$inst eq "NULL"} {
-    error "eco1: no instance $name in the database"
+    error "$::eco_name: no instance $name in the database"
   }
   return $inst
 }
@@ -45,7 +51,7 @@ proc db_inst {name} {
 proc db_iterm {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "eco1: [$inst getName] has no pin $pin"
+    error "$::eco_name: [$inst getName] has no pin $pin"
   }
   return $iterm
 }
@@ -60,7 +66,7 @@ proc patch_net {reference} {
     set port [lindex $value 1]
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
-      error "eco1: no port $port in the database"
+      error "$::eco_name: no port $port in the database"
     }
     set net [$bterm getNet]
     while 1 {
@@ -83,11 +89,11 @@ proc patch_net {reference} {
     lassign $value inst_name pin
     set net [[db_iterm [db_inst $inst_name] $pin] getNet]
     if {$net eq "NULL"} {
-      error "eco1: $inst_name/$pin drives no net"
+      error "$::eco_name: $inst_name/$pin drives no net"
     }
     return $net
   }
-  set name eco1_[regsub -all {[^A-Za-z0-9_.]} [string trim $value _] _]
+  set name ${::eco_name}_[regsub -all {[^A-Za-z0-9_.]} [string trim $value _] _]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
@@ -106,7 +112,7 @@ foreach gate $eco_gates {
   if {$master eq "NULL"} {
     error "$eco_name: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master eco1_[string trim $gate_name _]]
+  set inst [odb::dbInst_create $block $master ${eco_name}_[string trim $gate_name _]]
   foreach {pin reference} $pins {
     [db_iterm $inst $pin] connect [patch_net $reference]
   }
@@ -124,6 +130,11 @@ foreach endpoint $eco_endpoints {
   if {$old_net ne "NULL"} {
     lappend left_nets [$old_net getName]
   }
+}
+
+# Added registers, and the loads that an inserted register takes over
+if {[llength $eco_registers] > 0} {
+  source [file dirname [info script]]/eco_registers.tcl
 }
 
 # A gate whose output has no load is dead, and so may be the gates that
@@ -297,6 +308,12 @@ proc endpoint_report {label} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Clock, scan enable and chain place of each added register
+if {[llength $eco_registers] > 0} {
+  source [file dirname [info script]]/eco_scan.tcl
+}
+
 endpoint_report "new cones placed, before legalisation"
 
 source flow/eco_finish.tcl
@@ -313,6 +330,10 @@ foreach rename $eco_renames {
   puts "$eco_name: renamed $old_name $new_name"
 }
 
-write_db $build/9_eco.odb
-write_def $build/9_eco.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/9_eco.v
+set eco_out 9_eco
+if {[info exists ::env(ECO_OUT)]} {
+  set eco_out $::env(ECO_OUT)
+}
+write_db $build/$eco_out.odb
+write_def $build/$eco_out.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/$eco_out.v
