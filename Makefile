@@ -114,6 +114,9 @@ ECO_STAGE_TCL = flow/eco_patch.tcl flow/eco_registers.tcl flow/eco_scan.tcl flow
 RELEASED   ?= build/$(DESIGN)
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
               $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib)
+# A database's netlist holds every flavour
+ECO_LIBERTY_ALL = $(foreach flavour,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)) \
+                  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib)
 ECO1_COPIED = design.json $(DESIGN_SOURCES) $(wildcard tb/*.sv tb/*.svh tests/*.* tests/cases/* tests/models/* model/*.py)
 
 eco1-src:
@@ -189,7 +192,7 @@ eco2-copy:
 	$(call stage,eco2_src,$(BUILD)/src/design.json,$(ECO1_COPIED) $(ECO1_PATCH) $(ECO2_PATCH) scripts/eco_copy.py,$(PYTHON) scripts/eco_copy.py --design design.json --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --out $(BUILD)/src)
 
 eco2-stages:
-	$(call stage,eco2_patch,$(BUILD)/eco2_patch.tcl,$(RELEASED)/9_eco.v $(BUILD)/1_synth.v $(RELEASED)/9_eco.odb flow/list_instances.tcl scripts/eco_cones.py,INSTANCES_DB=$(RELEASED)/9_eco.odb INSTANCES_TXT=$(BUILD)/instances.txt $(RUN_TCL) flow/list_instances.tcl && $(PYTHON) scripts/eco_cones.py --old $(RELEASED)/9_eco.v --new $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY) --instances $(BUILD)/instances.txt --patch $(BUILD)/eco2_patch.tcl)
+	$(call stage,eco2_patch,$(BUILD)/eco2_patch.tcl,$(RELEASED)/9_eco.v $(BUILD)/1_synth.v $(RELEASED)/9_eco.odb flow/list_instances.tcl scripts/eco_cones.py,INSTANCES_DB=$(RELEASED)/9_eco.odb INSTANCES_TXT=$(BUILD)/instances.txt $(RUN_TCL) flow/list_instances.tcl && $(PYTHON) scripts/eco_cones.py --old $(RELEASED)/9_eco.v --new $(BUILD)/1_synth.v --liberty $(ECO_LIBERTY_ALL) --instances $(BUILD)/instances.txt --patch $(BUILD)/eco2_patch.tcl)
 	$(call stage,10_eco,$(BUILD)/10_eco.odb $(BUILD)/10_eco.def $(BUILD)/10_eco.v $(BUILD)/eco2_scan.txt,$(RELEASED)/9_eco.odb $(RELEASED)/9_eco.spef $(BUILD)/eco2_patch.tcl $(ECO_STAGE_TCL) flow/prs/clocks.tcl flow/prs/routing.tcl $(SDC) $(SETTINGS),ECO_NAME=eco2 ECO_OUT=10_eco ECO_START=$(RELEASED)/9_eco.odb ECO_SPEF=$(RELEASED)/9_eco.spef ECO_PATCH=$(BUILD)/eco2_patch.tcl $(RUN_TCL) flow/eco_patch.tcl)
 	$(call stage,eco2_chains,$(BUILD)/scan_chains.json,$(RELEASED)/scan_chains.json $(BUILD)/eco2_patch.tcl $(BUILD)/eco2_scan.txt scripts/eco_chains.py,$(PYTHON) scripts/eco_chains.py --chains $(RELEASED)/scan_chains.json --patch $(BUILD)/eco2_patch.tcl --inserted $(BUILD)/eco2_scan.txt --out $(BUILD)/scan_chains.json)
 	$(call stage,10_spef,$(BUILD)/10_eco.spef,$(BUILD)/10_eco.odb flow/extract.tcl $(SETTINGS),EXTRACT_STAGE=10_eco $(RUN_TCL) flow/extract.tcl)
