@@ -110,7 +110,7 @@ eco: extract
 # set to the ECO's folder and RELEASED to the release's.
 ECO1       ?= build/$(DESIGN)_eco1
 ECO1_PATCH := eco/prs_eco1.patch
-ECO_STAGE_TCL = flow/eco_patch.tcl flow/eco_registers.tcl flow/eco_scan.tcl flow/eco_finish.tcl
+ECO_STAGE_TCL = flow/eco_patch.tcl flow/eco_registers.tcl flow/eco_scan.tcl flow/eco_finish.tcl flow/scan.tcl
 RELEASED   ?= build/$(DESIGN)
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
               $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib)
