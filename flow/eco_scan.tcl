@@ -124,6 +124,44 @@ foreach copy $copy_insts {
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
 }
 
+# The copies lie up to 170 um from the driver of their gate's enable, and
+# on that one wire their enable pins saw 360 ps of slew at SS. The copies of
+# a gate therefore take the enable from one buffer at the copy nearest that
+# driver.
+set enable_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set enable_buffered {}
+foreach {gate_name copy} $gate_copies {
+  if {[dict exists $enable_buffered $gate_name]} continue
+  set enable [[[$block findInst $gate_name] findITerm ENA] getNet]
+  set driver [net_driver $enable]
+  if {$driver eq "NULL"} {
+    set driver [$block findInst $gate_name]
+  }
+  set first NULL
+  foreach {other candidate} $gate_copies {
+    if {$other ne $gate_name} continue
+    set distance [centre_distance $driver $candidate]
+    if {$first eq "NULL" || $distance < $first_distance} {
+      set first $candidate
+      set first_distance $distance
+    }
+  }
+  set buffer_name ${eco_name}_[cell_base_name $gate_name]_enable
+  set buffer [odb::dbInst_create $block $enable_buffer_master $buffer_name]
+  set buffered [odb::dbNet_create $block ${buffer_name}_out]
+  [$buffer findITerm A] connect $enable
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}[$first getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach {other candidate} $gate_copies {
+    if {$other ne $gate_name} continue
+    [$candidate findITerm ENA] disconnect
+    [$candidate findITerm ENA] connect $buffered
+  }
+  dict set enable_buffered $gate_name $buffer
+  puts "$eco_name: $buffer_name drives the enables of the copies of $gate_name, at [$first getName]"
+}
+
 # Scan enable from the nearest buffer of the scan_en tree
 set scan_enables {}
 foreach net [buffered_copies [[$block findBTerm scan_en] getNet]] {
