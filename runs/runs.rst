@@ -257,3 +257,25 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 13 M1 minimum area markers from removed buffers' stubs
      - 9,478 cells
      - release 1.2
+   * - release 1.3 ECO on release 1.1's rebuilt database, first sign-off
+     - 7e951c2
+     - ``10_eco``; SIGNOFF FAIL prs_eco2 (28 passed; failed electrical: slew
+       at two clock gate copies' enables, 360.4 ps)
+     - +10.5
+     - 0
+     - +4.3 at FF
+     -
+     - 0 router markers; routing, lvs and drc pass
+     - 9,932 cells, 63,221 placed
+     - second functional ECO
+   * - release 1.3 ECO with the copies' enable buffered
+     - 7825e22
+     - ``10_eco``; SIGNOFF PASS prs_eco2 (29 passed, recorded); own checks
+       pass but for the size count
+     - +10.5
+     - 0
+     - +3.9 at FF
+     -
+     - 0 router markers; routing, lvs and drc pass
+     - 9,932 cells, 63,222 placed
+     - second functional ECO

@@ -29,6 +29,21 @@ prs_eco1,setup_slack_ns,0.010588
 prs_eco1,synth_cells,54278
 prs_eco1,timed_endpoints,81984
 prs_eco1,wire_length_um,657328
+prs_eco2,bench_loop_cycles,4
+prs_eco2,bench_transitions_per_cycle,2
+prs_eco2,cell_area_um2,9932
+prs_eco2,core_area_um2,31638.1
+prs_eco2,die_area_um2,33236.1
+prs_eco2,excepted_endpoints,606
+prs_eco2,exceptions,10
+prs_eco2,hold_slack_ns,0.003942
+prs_eco2,max_delays_ns,1.06667
+prs_eco2,period_ns,1.06667
+prs_eco2,power_mw,54.3632
+prs_eco2,setup_slack_ns,0.010487
+prs_eco2,synth_cells,55179
+prs_eco2,timed_endpoints,82083
+prs_eco2,wire_length_um,657816
 prs_r12,bench_loop_cycles,4
 prs_r12,bench_transitions_per_cycle,2
 prs_r12,cell_area_um2,9481.14
