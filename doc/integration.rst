@@ -812,11 +812,12 @@ Final figures
 -------------
 
 These are the figures of the database that is handed over, release 1.3's
-ECO on release 1.1 (``10_eco``), from release 1.3's sign-off at commit
-7825e22. The ECO added 15 registers (the START copy in the port register
+ECO on release 1.1 (``10_eco``, built at commit 7825e22), from release
+1.3's sign-off at commit 3504518. The ECO added 15 registers (the START copy in the port register
 and one in the AHB slave) and changed two endpoints, and left the other
 figures of release 1.1 within 0.5%, but hold at FF, which fell from +7.5
-to +3.9 ps on a new register's scan input.
+to +3.9 ps on a new register's scan input. The power rose by 0.7 mW
+because the testbench's ingress fields now toggle while ``in_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -846,7 +847,7 @@ to +3.9 ps on a new register's scan input.
      - 1.562% and 1.530%
      - 3%
    * - power at the workload, SS
-     - 54.36 mW, of which 37.13 mW in the macros (estimate)
+     - 55.03 mW, of which 37.13 mW in the macros (estimate)
      -
    * - placed standard cells
      - 63,222

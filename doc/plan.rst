@@ -822,7 +822,7 @@ every macro with the load of the table above, 54.3 mW in all at SS, and
 feeds each rail only at its six landing areas. Release 1.0's database read
 1.242% and 1.220% in the same release run, with its own testbench's
 activity. Release 1.3's sign-off of the hand-off database (``10_eco``,
-commit 7825e22) read 1.250% and 1.224% again, at the same places, so the
+commit 3504518) read 1.250% and 1.224% again, at the same places, so the
 tables and maps below are release 1.1's.
 
 .. list-table::

@@ -185,3 +185,79 @@ Hold at TT and FF and the clock slew now sit on the new registers: the
 worst hold is ``u_ingress.slice_width[1]`` into ``beat_offset[0]``'s scan
 input, and the worst clock slew is at a START register's clock pin behind
 its gate copy.
+
+Review draws
+------------
+
+``signoff run signoff/prs_eco2.toml --only drc,mutants --seed N``, each with
+its own ``--out``, on the same ``10_eco`` at 55a04d5, before the testbench
+change below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - DRC (258 rules, other windows)
+     - mutants, all
+     - mutants, control
+   * - 2
+     - pass
+     - 24 of 30 (bar 85%: fail)
+     - 20 of 20
+   * - 3
+     - pass
+     - 26 of 30
+     - 19 of 20
+   * - 5
+     - pass
+     - 29 of 30
+     - 17 of 20
+   * - 7
+     - pass
+     - 27 of 30
+     - 18 of 20
+
+Seed 5 left a survivor in the new drain logic: ``beat_valid`` stuck at 1 in
+the hold term, which would hold a stale start beat under a drain. The
+testbench drove the ingress fields with the last beat's values while
+``in_valid`` was low, so a stale start bit was rarely there. The source now
+drives random data, sequence, count, start and end while ``in_valid`` is
+low, which the interface leaves free, and the seed-5 draw catches that
+mutant (3504518). Seed 2 still catches 24 of 30 with the new source. Its
+survivors are ``u_cfg.state[2]`` stuck at 0 in the IDLE compare of
+``accept``, an inverted clock at one clock gate of the stash, a way bank's
+chip enable stuck at 1, ``slot_sel[0]`` stuck at 1 in the ingress's slot
+mask, ``occupied[7]`` stuck at 1, and the collar's check term stuck at 1.
+They are listed in ``signoff/pending`` (``mutants_seed2``). The first, the
+slot mask and the collar term want tests that were not written in this
+round.
+
+What failed or went unchecked
+-----------------------------
+
+* ``make signoff`` from a clean checkout has not been run with release
+  1.3's stages. Release 1.0 and 1.1 were rebuilt from an empty folder on
+  this machine, but their sign-offs were not run again, and ``make eco1``
+  will rebuild ``9_eco`` once more because the ECO scripts changed (the
+  byte-identical result was checked by running the changed script, not by
+  make).
+* Mutants with seed 2 fall short of the bar (above). The default draw and
+  seeds 3, 5 and 7 pass.
+* The ECO's output-side inverter for an insertion of opposite polarity was
+  exercised only on a hand-edited patch without routing; every insertion
+  here had the same polarity.
+* The interface corrections asked for a six-transition graph that slides
+  the window in its third transition, lagging 3 cycles at 67 bytes. That
+  traffic was not run here, so the documents give only the ``linerate``
+  run's 3 cycles.
+* The IR maps were not redrawn; the drop is the same as release 1.1's to
+  the reported digits.
+
+The testbench change went into the patch after the second sign-off, so
+the sign-off ran once more at 3504518 on the same ``10_eco``:
+``SIGNOFF PASS prs_eco2: 29 passed`` (recorded in ``runs/signoff.csv``),
+with every figure as above but the power at the workload, 55.03 mW in
+place of 54.36 mW. The random ingress fields while ``in_valid`` is low
+load the port register on every cycle that ``in_ready`` is high, and that
+activity reaches the ingress logic. The macros' share is unchanged at
+37.13 mW, and the drop is 1.250% and 1.224% again.

@@ -279,3 +279,14 @@ derates and uncertainty, hold at the worst corner that the run timed.
      - 0 router markers; routing, lvs and drc pass
      - 9,932 cells, 63,222 placed
      - second functional ECO
+   * - release 1.3 sign-off after the testbench's random idle fields
+     - 3504518
+     - ``10_eco``; SIGNOFF PASS prs_eco2 (29 passed, recorded); power
+       55.03 mW
+     - +10.5
+     - 0
+     - +3.9 at FF
+     -
+     - 0 router markers; routing, lvs and drc pass
+     - 9,932 cells, 63,222 placed
+     - second functional ECO

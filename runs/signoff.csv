@@ -39,7 +39,7 @@ prs_eco2,exceptions,10
 prs_eco2,hold_slack_ns,0.003942
 prs_eco2,max_delays_ns,1.06667
 prs_eco2,period_ns,1.06667
-prs_eco2,power_mw,54.3632
+prs_eco2,power_mw,55.0286
 prs_eco2,setup_slack_ns,0.010487
 prs_eco2,synth_cells,55179
 prs_eco2,timed_endpoints,82083
